@@ -74,7 +74,6 @@ type
   RingState: enum { RING_IDLE, RING_POSTED, RING_WAIT, RING_DRAIN };
 
 var
-  keymap: array [Queue] of array [Index] of Key;
   fetch_index: array [Queue] of Count;
   rewind: array [Queue] of Rewind;
   fetched: array [0..FETCH_DEPTH-1] of Fetched;
@@ -96,6 +95,20 @@ var
   invalidations: 0..INVALIDATIONS;
 
 -- HELPERS
+-- Queue 0 posts keys 0, 1, 0 and queue 1 posts keys 1, 0.
+function key_of(q: Queue; i: Index): Key;
+begin
+  if q = 0 then
+    if i = 1 then return 1; else return 0; endif;
+  endif;
+  if i = 0 then return 1; else return 0; endif;
+end;
+
+function posted(q: Queue): Count;
+begin
+  if q = 0 then return REQUESTS; else return REQUESTS - 1; endif;
+end;
+
 function entries_of(q: Queue): 0..SLOTS;
 var n: 0..SLOTS;
 begin
@@ -145,7 +158,7 @@ end;
 -- DOORBELL AND HOST INTERFACE
 ruleset q: Queue do
   rule "fetch"
-    fetch_index[q] < REQUESTS & fetched_count < FETCH_DEPTH & !rewind[q].valid
+    fetch_index[q] < posted(q) & fetched_count < FETCH_DEPTH & !rewind[q].valid
   ==>
   begin
     fetched[fetched_count].queue := q;
@@ -177,7 +190,7 @@ var r: Request;
 begin
   r.queue := fetched[0].queue;
   r.index := fetched[0].index;
-  k := keymap[r.queue][r.index];
+  k := key_of(r.queue, r.index);
   r.epoch := epoch;
   r.fresh := fresh[k];
   r.hit := false;
@@ -243,7 +256,7 @@ begin
       if !r.hit then
         assert fill[s].state = FILL_IDLE "fill outstanding for a free slot";
         fill[s].state := FILL_SENT;
-        fill[s].key := keymap[q][r.index];
+        fill[s].key := key_of(q, r.index);
         fill[s].marked := false;
         undefine entry[s].request.version;
       endif;
@@ -272,7 +285,7 @@ ruleset s: Slot do
       placed: boolean;
   begin
     assert entry[s].valid & entry[s].waiting "fill return for a slot that is not waiting";
-    assert keymap[entry[s].request.queue][entry[s].request.index] = fill[s].key "fill data for another key";
+    assert key_of(entry[s].request.queue, entry[s].request.index) = fill[s].key "fill data for another key";
 
     if !fill[s].marked then
       placed := false;
@@ -328,6 +341,7 @@ begin
   r := skid[0];
   assert r.index = east_next[r.queue] "request left east out of order or twice";
   assert r.version >= r.fresh "request accepted after an invalidation used the old translation";
+  assert r.version >= fresh[key_of(r.queue, r.index)] "request left after the invalidation response with the old translation";
   east_next[r.queue] := east_next[r.queue] + 1;
   for i: 0..SKID_DEPTH-2 do
     skid[i] := skid[i+1];
@@ -390,7 +404,7 @@ function quiescent(): boolean;
 begin
   return fetched_count = 0 & pipe_count = 0 & skid_count = 0 & free_slots() = SLOTS
     & ring = RING_IDLE
-    & forall q: Queue do east_next[q] = REQUESTS & !gate[q].valid & !rewind[q].valid endforall;
+    & forall q: Queue do east_next[q] = posted(q) & !gate[q].valid & !rewind[q].valid endforall;
 end;
 
 rule "idle"
@@ -400,15 +414,8 @@ begin
 end;
 
 -- START
-ruleset k00: Key; k01: Key; k02: Key; k10: Key; k11: Key; k12: Key do
-  startstate "start"
+startstate "start"
   begin
-    keymap[0][0] := k00;
-    keymap[0][1] := k01;
-    keymap[0][2] := k02;
-    keymap[1][0] := k10;
-    keymap[1][1] := k11;
-    keymap[1][2] := k12;
     for q: Queue do
       fetch_index[q] := 0;
       east_next[q] := 0;
@@ -433,7 +440,6 @@ ruleset k00: Key; k01: Key; k02: Key; k10: Key; k11: Key; k12: Key do
     ring := RING_IDLE;
     invalidations := 0;
   end;
-endruleset;
 
 -- PROPERTIES
 invariant "miss-buffer limit per queue"

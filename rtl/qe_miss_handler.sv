@@ -411,7 +411,6 @@ module qe_miss_handler
   logic [ENTRIES-1:0][3:0] replay_status;
   logic [ENTRIES-1:0][47:0] replay_address;
   logic [ENTRIES-1:0][3:0] fill_status;
-  logic [ENTRIES-1:0][47:0] fill_address;
   logic replay_right_write;
 
   always_comb begin
@@ -447,6 +446,41 @@ module qe_miss_handler
 
   assign replay_right_write = replay_wq[0] | (replay_opcode == OPCODE_READ);
 
+  // END OFFSETS AND PAGES OF THE CHOSEN ENTRY
+  // Registered one cycle ahead of the checks, so the bounds compare and the
+  // address do not follow the entry mux and an add in one cycle.
+  logic [ENTRIES-1:0][32:0] replay_end;
+  logic [ENTRIES-1:0][PAGE_BITS-1:0] replay_page;
+  logic end_ready;
+  logic end_load;
+  logic end_clk;
+
+  assign end_load = choice_valid & !end_ready;
+
+  qe_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_load),
+    .test_enable (test_enable),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      replay_end[k] <= {1'b0, replay_result[k][31:0]} + {1'b0, replay_length[k]};
+      replay_page[k] <= replay_fill[k][PAGE_BITS-1:0] + {{(PAGE_BITS - 20){1'b0}}, replay_result[k][31:12]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      end_ready <= 1'b0;
+    end else if (replay_taken) begin
+      end_ready <= 1'b0;
+    end else if (end_load) begin
+      end_ready <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < ENTRIES; k++) begin : g_check
     qe_lane u_check (
       .found       (replay_fill[k][FILL_BITS-1]),
@@ -455,13 +489,13 @@ module qe_miss_handler
       .request_pd  (replay_pd),
       .right_write (replay_right_write),
       .offset      (replay_result[k][31:0]),
-      .end_offset  ({1'b0, replay_result[k][31:0]} + {1'b0, replay_length[k]}),
+      .end_offset  (replay_end[k]),
       .status      (fill_status[k]),
-      .address     (fill_address[k])
+      .address     ()
     );
 
     assign replay_status[k] = replay_missed[k] ? fill_status[k] : replay_result[k][51:48];
-    assign replay_address[k] = replay_missed[k] ? fill_address[k] : replay_result[k][47:0];
+    assign replay_address[k] = replay_missed[k] ? {replay_page[k], replay_result[k][11:0]} : replay_result[k][47:0];
   end
 
   tx_request_t replayed;
@@ -505,7 +539,7 @@ module qe_miss_handler
   logic replay_load;
   logic replay_clk;
 
-  assign replay_load = choice_valid & !replay_valid;
+  assign replay_load = choice_valid & end_ready & !replay_valid;
 
   qe_clock_gate u_replay_gate (
     .clk         (clk),

@@ -1,0 +1,271 @@
+=========================
+putian-qe design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Every fault below was shown with its
+failing case, and the plan was changed to the fix given. Rows R1 to R10 and S1
+to S7 come from the first review of the plan. Rows C1 to C6 come from the
+second review, which worked the same kind of cases through the fixed plan.
+
+Each row names the testbench run (``test=NAME``), flow run or protocol model
+that shows the fix. A row stays open until every run it names exists and
+passes. The model runs pass (*Protocol models*, section Results), and the model
+check changed the fixes of C1 and C4. No testbench or flow run has passed yet,
+so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - A burst of one work queue starts with a miss. Its later hits each take a
+       miss-buffer entry, the 8 entries are full within 8 cycles, and the
+       whole block waits 30 cycles or more for one fill, although other
+       endpoints should pass.
+     - high
+     - At most 2 miss-buffer entries per work queue. A later request of a
+       queue at its limit is dropped and gated, the rest of the queue is
+       dropped until the gated index returns, and the queue is rewound and
+       fetched again when its entries have left. Fetches return in order.
+     - work request and pipeline models (*Protocol models*), ``test=misses``,
+       ``test=gate``
+     - open
+   * - R2
+     - A consumer update to a full completion queue lands between a release's
+       context read and its full check. The update clears a block that is not
+       yet set, the stale check then sets it, and no further update comes.
+       The queue's completions take all 128 slots and ``cpl_ready`` stops
+       every queue. A younger release could also pass the blocked one.
+     - high
+     - Consumer indices in flops, written directly and forwarded to the full
+       check. A release that finds its queue full cancels the younger
+       releases of the queue in flight and puts them back at the head in
+       order.
+     - completion merge model (*Protocol models*), ``test=completion``
+     - open
+   * - R3
+     - The fakeram macros have no write mask, so a fill into way 1 also writes
+       way 0. Written from the copy read at lookup time, a key invalidated in
+       between becomes valid again. Written as zero, every fill evicts its
+       neighbour.
+     - high
+     - Fills and invalidations read the set and then write both ways (two bank
+       cycles, counted as contention), with forwarding to lookups of the set.
+       Our own macro models replace the kit's, which ORs write data.
+     - ``test=invalidate``
+     - open
+   * - R4
+     - A request that hit key X waits in the miss buffer behind a miss of its
+       queue. The ring invalidates X, which clears the cache and marks the
+       outstanding fills only. The request later leaves east with X's old
+       page base, after software was told X is gone.
+     - high
+     - Requests accepted before an invalidation may use the old entry. The
+       ring response waits until all of them have left east (epochs), and
+       outstanding fills are not written to the cache.
+     - work request model (*Protocol models*), ``test=invalidate``
+     - open
+   * - R5
+     - Cache valid bits and both context tables are in macros, which reset
+       does not touch. After a core reset every key cached before it stays
+       valid, and at power-up the first lookup's hit is unknown.
+     - high
+     - After every core reset a sweep of 256 cycles clears every tag, endpoint
+       context and completion-queue context, and the ports stay closed until
+       it ends.
+     - four-state simulation after reset (no control output unknown),
+       ``test=core_reset``
+     - open
+   * - R6
+     - About 7,900 flops on 16 taps is about 500 sinks a tap, 221 fF, far
+       beyond one buffer within 60 ps. The tool adds buffer levels below the
+       taps, and these trunk nets would be routed on the lower layers,
+       against the rule that every trunk is on M6 or M7.
+     - high
+     - A leaf net drives only register and macro clock pins, and every other
+       clock net is trunk, routed on M6 and M7. About 500 leaf drivers, clock
+       gates in place of leaf drivers, and the trunk tracks counted in the M6
+       and M7 budget.
+     - clock-layer report of every flow run from the clock tree on, seen to
+       fail once on a bad input
+     - open
+   * - R7
+     - Four entries of one key fall in one bank and set. A bank that reads once
+       a cycle needs four reads, so the request spends 11 cycles in the block.
+       With four random keys a request needs 2.1 lookup cycles on average,
+       376 M/s.
+     - high
+     - Each bank compares the tag of every lane that asks its set, so entries
+       of one set share one read. Contention is defined as different sets of
+       one bank in one cycle, or maintenance. The rate target is measured on
+       contention-free traffic, and the random-key rate is reported too.
+     - ``test=misses`` (four entries of one key), ``test=workload``
+       (rates and hit latency)
+     - open
+   * - R8
+     - The out stage stalls for a replay while request R's set is latched in
+       the macro. At the next edge the bank output register holds, the macro
+       reads another set or goes idle, and R is compared against the wrong
+       data.
+     - high
+     - The stages from request to decide never stall. A skid buffer before the
+       east port takes the requests in flight, and the split stage issues only
+       with room for all of them. The completion release does the same before
+       the west port.
+     - ``test=replay``, ``test=random``
+     - open
+   * - R9
+     - The host interface and the memory controller are not reset with this
+       instance. After a core reset a fill with tag 13 returns into the slot
+       of a new miss of another key, and work requests fetched before the
+       reset arrive for a queue that software has set up again.
+     - medium
+     - After the sweep the block issues no fetch or fill for 4096 cycles and
+       drops returns that match no outstanding request. ``mem_rsp`` has a
+       ready. The integration notes give the maximum return time.
+     - ``test=core_reset``
+     - open
+   * - R10
+     - With a 66 um corridor the bands are 83 um high, and the 84 um macros
+       reach into the corridor even when flush with the core edge.
+     - medium
+     - Corridor of about 60 um, bands of 86 um, macros flush with the north
+       and south edges, and every gap beside a macro closed or at least 14 um.
+     - first floorplan run and the floorplan check (keep-outs, orientation,
+       pin sides)
+     - open
+   * - S1
+     - A ready driven by a flop with a synchronous reset stays high until the
+       first edge after reset assertion, and that edge loses a transfer.
+     - low
+     - Port ready and valid flops are cleared from the reset stage before the
+       last, so they fall at the edge at which the internal reset rises and
+       the logic behind them is never in reset while they are high. This
+       replaces the gating by the asynchronous reset, see C6.
+     - ``test=core_reset``, ``test=resets``
+     - open
+   * - S2
+     - Send and receive doorbells, or a ring write, to one endpoint in
+       consecutive cycles lose an update of the shared context word.
+     - low
+     - Read-modify-write with forwarding between operations on one endpoint.
+     - ``test=protocol``
+     - open
+   * - S3
+     - A doorbell needs a read and a write of the single-port context macro,
+       so doorbells run at 400 M/s. One request a doorbell is then below
+       595 Mpps.
+     - low
+     - None, the macro is single-port by requirement. A fetch covers up to 8
+       requests, and the specification states the doorbell rate.
+     - ``test=workload`` (doorbell rate figure)
+     - open
+   * - S4
+     - About 1,400 macro inputs each need 50 ps of hold at FF.
+     - low
+     - Hold buffers in the channels beside the macro pins, counted in the cell
+       budget.
+     - first clock tree and hold repair run
+     - open
+   * - S5
+     - Sparse M5 straps leave the bank channels and regfiles unfed and can use
+       most of the 3% drop.
+     - low
+     - M5 straps over every macro column and in every channel, with pitches
+       from the IR analysis.
+     - first IR run
+     - open
+   * - S6
+     - With no sequence on ``wr_tag``, out-of-order fetch returns of one queue
+       would break posting order.
+     - low
+     - Fetches return in issue order, and every tag is checked against the
+       oldest outstanding fetch. A mismatch is dropped and counted.
+     - ``test=protocol``
+     - open
+   * - S7
+     - A combinational path from ``tx_ready`` to ``wr_ready`` would leave
+       160 ps to cross the block.
+     - low
+     - Every port ready is driven from a flop, behind the skid buffers.
+     - constraints and the first placed timing run
+     - open
+   * - C1
+     - The consumer of completion queue 9 stops. Its completions are held as
+       blocked and take slot after slot until all 128 are held. ``cpl_ready``
+       then stays low, and every other queue stops for as long as that one
+       consumer stalls.
+     - high
+     - When the buffer is full and a queue is blocked, every blocked queue
+       enters the overflow state. Its held completions are discarded one at
+       each pick and new ones on arrival, counted and shown in its context
+       word. A write of the queue's context leaves the state. The model check
+       then showed that ``cpl_ready`` must be low whenever the buffer is full
+       (*Protocol models*, section Finding 2).
+     - completion merge model (*Protocol models*), ``test=overflow``
+     - open
+   * - C2
+     - The miss buffer has one free entry, and five requests are between the
+       split and decide stages. All five miss. The first takes the entry, and
+       the decide stage, which cannot stall, has nowhere to put the next.
+     - high
+     - The split stage issues a request only while the miss buffer has a free
+       entry for it and for every request already between split and decide.
+       A request that hits gives its reservation back at decide.
+     - work request and pipeline models (*Protocol models*), ``test=misses``
+     - open
+   * - C3
+     - Request 3 of a queue hits and waits in the skid buffer with
+       ``tx_ready`` low. Request 4 of the same queue misses, its fill returns,
+       and its replay takes the out stage directly, so it leaves east before
+       request 3.
+     - high
+     - Replays are written at the tail of the skid buffer, never around it.
+       The skid buffer has room for every request in flight plus one replay
+       slot. A miss-buffer entry stays valid until its replay is written.
+     - pipeline model (*Protocol models*), ``test=replay``
+     - open
+   * - C4
+     - Four work queues each hold 2 miss-buffer entries behind slow fills, and
+       the plan then stalls the decide stage. The stages up to decide cannot
+       stall (R8), and the stall would also stop the hits of every other
+       queue for the length of a fill.
+     - high
+     - The decide stage never stalls, and gated queues only drop their own
+       requests. The split stage reserves gate entries for the requests in
+       flight that may need one, as it does for miss-buffer entries. Holding
+       such requests only while no gate is free was not enough (*Protocol
+       models*, section Finding 1).
+     - pipeline model (*Protocol models*), ``test=gate``
+     - open
+   * - C5
+     - The transport engine still posts completions of requests sent before a
+       core reset. They are released into completion queues that software has
+       just set up again, as if they were current.
+     - medium
+     - After a core reset ``control.enable`` is 0. No doorbell is accepted, and
+       every completion is accepted and discarded until software sets it. The
+       integration notes require software to flush this instance's requests
+       from the transport engine first.
+     - ``test=core_reset``
+     - open
+   * - C6
+     - Port ready and valid gated by the asynchronously asserted reset change
+       at a time unrelated to ``clk_core``. A reset between edges can change a
+       handshake while the neighbour samples it, and the path from the reset
+       pin to the port outputs has no timing. A reset of one domain can also
+       leave the register bridge half done.
+     - medium
+     - Each reset passes its synchronizer and then two plain flops of its
+       clock, and every port signal changes only after a clock edge. Both
+       sides of the bridge recover from a reset of the other. The minimum
+       reset pulse is 8 ``clk_ring`` cycles.
+     - ``test=resets``, ``test=core_reset``, ``test=ring_reset``
+     - open
