@@ -983,15 +983,15 @@ Events
    * - counter
      - event
    * - 0
-     - doorbell accepted
+     - doorbell taken at the ``db_`` port, dropped or not
    * - 1
-     - doorbell dropped (unknown offset or disabled endpoint)
+     - doorbell taken and dropped (unknown offset or disabled endpoint)
    * - 2
      - descriptor fetch issued
    * - 3
      - fetch index rewound
    * - 4
-     - work request accepted
+     - work request taken at the ``wr_`` port, dropped or not
    * - 5
      - work request dropped, tag mismatch or no outstanding fetch
    * - 6

@@ -1,0 +1,280 @@
+==========================
+putian-qe verification
+==========================
+
+The testbench ``putian_qe_tb`` drives every port of ``putian_qe`` the way the
+block's neighbours do and checks what comes out against a reference model of
+the port behaviour, written from *putian-qe interface*. It instantiates the
+design once, as ``dut``, with no parameter override, and looks at nothing but
+its ports. Verilator runs it once for each named test; every run ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+Bench
+=====
+
+Neighbours
+----------
+
+* The host interface takes descriptor fetches (``df_ready`` at a chosen rate),
+  reads the work requests that software wrote into its memory and returns them
+  in issue order with the fetch's tag after a chosen latency. It can slip in a
+  work request with a wrong tag, or one while no fetch is outstanding.
+* Software posts work requests, rings send and receive doorbells, reads
+  completion records and rings completion doorbells after a chosen number of
+  records. It sets up endpoints, completion queues, ``control.enable`` and key
+  invalidations over the ring.
+* The memory controller keeps the key table (key, page base, pages, rights,
+  protection domain, registered). It reads the table when it takes a fill
+  request and returns fills out of order after a chosen latency.
+* The transport engine takes translated requests with ``tx_ready`` held,
+  random or always high, and posts one completion for each in the order the
+  requests left, per work queue. Tests also post completions of their own.
+* The ring master sends one access at a time, addressed by ``ring_node_id``,
+  and mixes in flits for other nodes.
+
+Inputs change 0.25 ns after a ``clk_core`` edge. Transfers are judged on the
+values just before the edge, so a port that moves between edges is reported.
+``clk_core`` takes its period from ``+period_ns`` (1.25 ns), ``clk_ring`` runs
+at 10 ns with a phase chosen from the seed.
+
+Checks
+------
+
+* Every accepted work request leaves east exactly once, in index order per
+  work queue, with the queue, index and protection domain of its fetch. A
+  request dropped at a gate must be fetched again, so in the end each leaves
+  once. Requests with a wrong tag, or with no fetch outstanding, never leave.
+* Every entry below ``count`` carries the address, length and status that a
+  usable version of its key gives, and the status is that of the first failing
+  entry in the order of the interface's check table. A key's replaced entry is
+  usable only by requests accepted before the ring answered its invalidation,
+  or before a core reset. A request accepted before an invalidation's ring
+  request must have left east before its response.
+* Fetches start where the queue's fetch index stands, or at an index not yet
+  sent east after a rewind. They never pass the producer index or the queue's
+  last slot, and their tags are distinct.
+* Every completion taken while the block and its queue are enabled leaves west
+  once, in arrival order per completion queue, with its producer index,
+  phase and address base x 4096 + slot x 32, and never into a full queue. An
+  overflowed queue may lose its held completions, and its overflow must show
+  in its context word and in event counter 15.
+* Fill requests carry zero reserved bits and distinct tags.
+* Hit latency counts from the edge that accepts a work request to the first
+  edge at which ``tx_valid`` is high with it. Requests that a test marks as
+  contention-free hits fail above 10 cycles.
+* Valid stays high with stable data until ready, except after a core reset.
+  From the third ``clk_core`` edge after ``rst_core_n`` falls until the sweep
+  has ended, no ready or valid is high. No fetch or fill request comes within
+  the sweep and drain time. ``ring_out_valid`` is low from the fourth
+  ``clk_ring`` edge of a ring reset.
+* Flits for other nodes leave one ``clk_ring`` cycle after they enter. A
+  response names this node, echoes serial, address and write, and returns the
+  write data of a write. During a core reset the node answers ``CORE_RESET``.
+* At the end of every run the 16 event counters are read and compared with
+  the model's counts: doorbells taken and dropped, fetches, work requests
+  taken and dropped, requests sent east and sent with an error, fills,
+  completions, records, and discarded completions. Gates set plus gate drops
+  must equal the requests that were taken but neither sent nor tag-dropped,
+  and every gate must have led to one rewind.
+* A watchdog ends a run that exceeds its cycle limit or in which nothing has
+  left the block for 30,000 cycles, after reading the context of every
+  completion queue still holding completions.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - use
+   * - ``+test=NAME``
+     - the run, see below
+   * - ``+seed=N``
+     - seed of every random choice, 1 by default
+   * - ``+period_ns=T``
+     - ``clk_core`` period, 1.25 by default
+   * - ``+cycles=N``
+     - cycle limit of the watchdog, 400,000 by default
+   * - ``+offset_step=N``
+     - step of the reset offsets in ``test=resets``, 1 by default
+   * - ``+trace_cq=Q``
+     - prints every record and consumer doorbell of completion queue Q
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - run
+     - what it does
+     - covers
+     - leaves out
+   * - ``workload``
+     - Eight send queues kept full with four-entry requests, one warm key in
+       each bank, and one completion per request. Measures over 4,000 cycles,
+       then four random warm keys a request over 2,000 cycles, then 256
+       doorbells back to back.
+     - throughput and latency goals, R7, S3
+     - misses, random readies
+   * - ``misses``
+     - Four entries of one key and of two keys in one set with the latency
+       limit. Queue A waits 1,200 cycles for a fill behind its first request
+       while queue B's 48 hits must all leave within 10 cycles each. Twelve
+       queues of mixed requests with fills of up to 400 cycles, returned out
+       of order, ``mem_req_ready`` and ``df_ready`` random.
+     - R1, R7, C2, fills out of order
+     - ``tx_ready`` low
+   * - ``replay``
+     - Mixed traffic with ``tx_ready`` and ``cq_ready`` random every cycle.
+       Then six rounds of a hit, a miss and a hit of one queue (and of a
+       second queue) with ``tx_ready`` low for 300 to 500 cycles while the
+       fill returns.
+     - R8, C3
+     -
+   * - ``gate``
+     - Sixteen queues, each a slow miss followed by five to seven requests,
+       with a host latency of 250 to 350 cycles so that gates stay set for
+       long, three rounds, ``df_ready`` random in the last. Then six queues
+       take a doorbell every 4 to 16 cycles while they are gated and rewound.
+     - R1, C4 (gate table full), doorbell against rewind
+     - whether the gate table was full is not visible at the ports; the
+       counters show how many gates were set
+   * - ``invalidate``
+     - Two keys of one set cached, a third key's fill outstanding while the
+       first is invalidated: the first misses afterwards, the second must not
+       be fetched again. A hit waiting behind a slow miss of its queue has its
+       key invalidated. Then 24 key changes and invalidations racing mixed
+       traffic, with unregistered, narrowed and rights-changed entries.
+     - R3, R4, invalidations racing fills
+     -
+   * - ``completion``
+     - 96 completions back to back to one queue must be released on
+       consecutive cycles. A 16-record queue (producer starting at 4000, so
+       the index wraps) is kept full while consumer doorbells arrive every 2
+       to 17 cycles against back-to-back releases, with two other queues
+       taking every other completion, ``cq_ready`` random in the second half.
+     - R2, back-to-back completions, phase and index wrap
+     -
+   * - ``overflow``
+     - A 16-record queue is never consumed while 675 completions flow to
+       three others. It must send exactly 16 records, show overflow in its
+       context and in counter 15, and work again after a context write.
+     - C1
+     -
+   * - ``protocol``
+     - Protection failures of every kind, requests with a wrong tag or with
+       no fetch outstanding, doorbells with an unknown offset or to a
+       disabled endpoint, send and receive doorbells to one endpoint on
+       consecutive cycles (then the context is read back), flits for other
+       nodes.
+     - S2, S6, status codes
+     -
+   * - ``core_reset``
+     - Three core resets between edges in mid-traffic, with fetches, fills
+       and completions outstanding. The host, the memory controller and the
+       transport engine deliver them after the reset, holding their valids
+       from the first cycle after it. A ring read during the reset must answer
+       ``CORE_RESET``. A key changed after the reset must be used as changed.
+     - R5, R9, S1, C5, C6
+     -
+   * - ``ring_reset``
+     - Eight ring resets in mid-traffic and in mid-access, each followed by an
+       access in the first ring cycle after it. Core traffic must not notice.
+     - C6
+     -
+   * - ``resets``
+     - Resets of the minimum length (8 ``clk_ring`` cycles) of the core, of
+       the ring and of both, started at every ``clk_core`` cycle of a
+       register write, from states with traffic, each followed by an access
+       at once and a write and read back. Then traffic must still flow.
+     - C6, S1
+     - the drain time is not waited for between resets
+   * - ``random``
+     - Mixed traffic with random readies, fill latencies, completion gaps,
+       wrong tags, consumer batches, ring flits for other nodes and ten key
+       changes with invalidations. ``+seed`` changes everything.
+     - R8, S6
+     -
+
+Four-state simulation
+=====================
+
+``tests/fourstate/run.sh`` runs ``fourstate_tb`` in Icarus. It resets the
+block with every input defined, sets up one endpoint and one completion queue
+over the ring, and sends three work requests of one key after the drain time,
+so the first lookups read tags that only the sweep has written. From the third
+edge of the reset on, no ready or valid, ``ring_out_valid`` or ``scan_out``
+may be unknown, and three requests and three records must come out. The check
+was seen to fail on a copy of the design whose ``tx_valid`` was made unknown
+while low.
+
+Icarus 13 cannot compile the RTL as it stands, so the script fails:
+
+* ``qe_doorbell.sv`` line 108 and ``qe_fetch_table.sv`` line 41: syntax error
+  in a continuous assignment of an assignment pattern with member names
+  (``'{operation: ..., endpoint: ...}``),
+* ``qe_doorbell.sv`` lines 508, 509, 510, 528 and 596: ``inside`` expressions
+  are not supported,
+* concurrent assertions are not supported, which the script skips with
+  ``-gno-assertions``.
+
+With ``--elaborated`` the script first elaborates the design in Yosys
+(``read_slang``, ``proc``) and simulates that. The bench passes there. This is
+a four-state simulation of the elaborated design, not of the RTL text.
+
+Results
+=======
+
+All runs were made on the RTL with Verilator 5.046. The twelve runs take about
+7 s together, ``test=resets`` 3.2 s of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``test=workload``)
+     - goal
+     - measured
+   * - ``wr_per_kcycle``
+     - at least 950
+     - 1000
+   * - ``cpl_per_kcycle``
+     - at least 950
+     - 1000
+   * - ``hit_latency``
+     - at most 10
+     - 8
+   * - ``random_key_wr_per_kcycle``
+     - reported
+     - 491
+   * - ``doorbell_per_kcycle``
+     - reported
+     - 503
+
+Every run passes with seeds 1 to 6 except ``test=protocol``:
+
+* Event counter 0 reads 8 less than the doorbells taken at the port, the 8
+  doorbells with an unknown offset or to a disabled endpoint. The bench takes
+  counter 0 as every doorbell taken, as counter 4 is every work request taken,
+  dropped ones included. *putian-qe interface* (section Events) must say which
+  is meant.
+* With seeds 4 and 5 the block fetches past the producer index. At seed 4 a
+  receive doorbell to endpoint 42 sets index 44 at cycle 5128, the fetch of
+  indices 40 to 43 follows at cycle 5133, and a fetch of 8 from index 44 at
+  cycle 5135, although nothing beyond 43 was posted. It happens again at
+  cycle 6410 (producer 64). Seed 5 shows the same at endpoint 190 (cycle
+  5765). The run is ``+test=protocol +seed=4``.
+
+In ``test=random`` every small completion queue overflows at some seeds. The
+consumer doorbells then wait at ``db_ready`` behind send and receive doorbells
+for up to about 1,400 cycles, while the doorbell unit has no room, and the
+queues stay full until the buffer is full. This is the specified outcome, and
+the model allows it only where the queue can be full as the block sees it, but
+it shows that fetch back-pressure can overflow a completion queue whose
+consumer keeps up.
+
+Not covered: scan (``scan_en`` is held at 0), ``LANES`` other than 4 (the bench
+overrides no parameter), and the drain time between resets in
+``test=resets``.
