@@ -104,7 +104,6 @@ module qe_completion_merge
   logic enter_overflow;
   logic release_free;
   logic [6:0] release_slot;
-  logic [CQ_BITS-1:0] release_cq;
 
   assign input_present = input_count != 2'd0;
   assign discard_arriving = input_present && (!enable || overflow[input_head.cq]);
@@ -177,9 +176,9 @@ module qe_completion_merge
     .restore_valid (restore_valid),
     .restore_cq    (r2_cq),
     .restore_slot  (r2_slot),
+    .check_cq      (r2_cq),
+    .check_slot    (r2_slot),
     .release_valid (release_free),
-    .release_cq    (release_cq),
-    .release_slot  (release_slot),
     .nonempty      (nonempty)
   );
 
@@ -234,8 +233,16 @@ module qe_completion_merge
   assign credit_available = credits_used < 4'(SKID_DEPTH);
   assign queue_request = nonempty & ~blocked & ({CQ_COUNT{credit_available}} | overflow);
   assign issue_open = ports_open && !init_active;
-  assign ring_grant = issue_open && ring_held;
-  assign pick_grant = issue_open && !ring_held && pick_valid;
+  // A context write to an overflowed queue waits until the queue holds no completion, so
+  // nothing held from before the reset is released into the new context. Picks go on
+  // meanwhile, since they are what discards the held completions.
+  logic ring_waits;
+  logic ring_go;
+
+  assign ring_waits = held_ring_write && overflow[held_ring_cq] && nonempty[held_ring_cq];
+  assign ring_go = ring_held && !ring_waits;
+  assign ring_grant = issue_open && ring_go;
+  assign pick_grant = issue_open && !ring_go && pick_valid;
 
   qe_round_robin #(
     .INDEX_BITS (CQ_BITS)
@@ -243,7 +250,8 @@ module qe_completion_merge
     .clk         (clk),
     .reset       (reset),
     .request     (queue_request),
-    .advance     (pick_grant),
+    .advance     (a1_credit),
+    .last_index  (a1_cq),
     .grant_valid (pick_valid),
     .grant_index (pick_cq)
   );
@@ -264,7 +272,9 @@ module qe_completion_merge
   end
 
   // HEAD STAGE (A1)
-  // A pick made while the queue was being blocked, or after its last slot was taken, is dropped here.
+  // A pick made in the cycle that blocked its queue, or after its last slot was taken, is
+  // dropped here. Both are found from registers (r3_restore here, the popped stage in the
+  // lists), so the list update never waits for a lookup of blocked or nonempty.
   cq_context_t context_read_data;
   logic [CQ_BITS-1:0] r1_cq;
   logic r1_ring;
@@ -273,7 +283,9 @@ module qe_completion_merge
   logic [CQ_BITS-1:0] r3_cq;
   cq_context_t r3_context;
 
-  assign pop_request = a1_valid && !a1_ring && !blocked[a1_cq];
+  logic r3_restore;
+
+  assign pop_request = a1_valid && !a1_ring && !(r3_restore && r3_cq == a1_cq);
 
   qe_regfile_128x64 u_context (
     .clk           (clk),
@@ -316,6 +328,9 @@ module qe_completion_merge
   cq_context_t r2_context;
   logic [INDEX_BITS-1:0] r2_consumer;
   completion_t r2_completion;
+  logic r2_same_queue;                       // r2 and r3 hold the same queue
+  logic r2_overflow;
+  logic ring_write;
 
   always_comb begin
     if (r3_write && r3_cq == r1_cq) begin
@@ -347,12 +362,17 @@ module qe_completion_merge
     r2_context <= r1_context;
     r2_consumer <= r1_consumer;
     r2_completion <= {slot_high_data, slot_low_data};
+    r2_same_queue <= r1_cq == r2_cq;
+    r2_overflow <= overflow[r1_cq] && !(ring_write && r2_cq == r1_cq);
   end
 
   // CHECK STAGE (R2)
   // The producer comes from the release just ahead, the consumer from an update in this
   // cycle, so back-to-back releases of one queue and a consumer update in any cycle are
-  // both seen by the full check.
+  // both seen by the full check. The queue compare against the release ahead and the
+  // overflow bit are registered in R1 to keep lookups out of the path to the restore.
+  // The overflow bit takes a context write in R2 of the same cycle. Entering overflow
+  // needs no forwarding, because a blocked queue has no release in flight.
   logic r3_ring_write;
   cq_context_t check_context;
   logic [INDEX_BITS-1:0] check_consumer;
@@ -364,17 +384,16 @@ module qe_completion_merge
   logic release_check;
   logic release_discard;
   logic release_send;
-  logic ring_write;
   cq_context_t released_context;
   cq_context_t written_context;
   logic [42:0] record_address;             // address[47:5]
 
-  assign check_context = (r3_write && r3_cq == r2_cq) ? r3_context : r2_context;
+  assign check_context = (r3_write && r2_same_queue) ? r3_context : r2_context;
 
   always_comb begin
     if (consumer_valid && consumer_cq == r2_cq) begin
       check_consumer = consumer_index;
-    end else if (r3_ring_write && r3_cq == r2_cq) begin
+    end else if (r3_ring_write && r2_same_queue) begin
       check_consumer = r3_context.producer;
     end else begin
       check_consumer = r2_consumer;
@@ -394,7 +413,7 @@ module qe_completion_merge
   assign producer_slot = check_context.producer & queue_mask;
 
   assign release_check = r2_valid && !r2_ring;
-  assign release_discard = release_check && (overflow[r2_cq] || !check_context.enabled);
+  assign release_discard = release_check && (r2_overflow || !check_context.enabled);
   assign restore_valid = release_check && !release_discard && queue_full;
   assign release_send = release_check && !release_discard && !queue_full;
   assign ring_write = r2_valid && r2_ring && held_ring_write;
@@ -419,7 +438,9 @@ module qe_completion_merge
       r3_write <= 1'b0;
       r3_free <= 1'b0;
       r3_ring_write <= 1'b0;
+      r3_restore <= 1'b0;
     end else begin
+      r3_restore <= restore_valid;
       r3_send <= release_send;
       r3_write <= release_send || ring_write;
       r3_free <= release_send || release_discard;
@@ -436,7 +457,6 @@ module qe_completion_merge
 
   assign release_free = r3_free;
   assign release_slot = r3_slot;
-  assign release_cq = r3_cq;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -248,10 +248,18 @@ module qe_issue
   logic [SKID_DEPTH-1:0] skid_clk;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [3:0] stored;
+  logic popped;                                               // the east port took the head at the last edge
+  logic [POINTER_BITS-1:0] head_pointer;
   logic push;
   logic pop;
   logic [399:0] push_data;
   logic push_epoch;
+
+  // The count and the read pointer take a pop one cycle late, so tx_ready reaches only the
+  // east port registers and the pop flop. The skid buffer's occupancy is their difference.
+  assign skid_count = stored - 4'(popped);
+  assign head_pointer = read_pointer + POINTER_BITS'(popped);
 
   assign replay_taken = replay_valid & !check_valid & ((5'(skid_count) + 5'(in_flight) + 5'd1) <= 5'(SKID_DEPTH));
   assign push = to_skid | replay_taken;
@@ -281,27 +289,28 @@ module qe_issue
     assign skid_epoch[i] = data_epoch;
   end
 
+  // A push may take the entry popped at the last edge, so the write wins over the clear.
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid <= '0;
-      skid_count <= '0;
+      stored <= '0;
+      popped <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
       for (int i = 0; i < SKID_DEPTH; i++) begin
         if (skid_write[i]) begin
           skid_valid[i] <= 1'b1;
-        end else if (pop & (read_pointer == POINTER_BITS'(i))) begin
+        end else if (popped & (read_pointer == POINTER_BITS'(i))) begin
           skid_valid[i] <= 1'b0;
         end
       end
-      skid_count <= skid_count + 4'(push) - 4'(pop);
+      stored <= stored + 4'(push) - 4'(popped);
+      popped <= pop;
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      read_pointer <= head_pointer;
     end
   end
 
@@ -317,8 +326,8 @@ module qe_issue
   );
 
   always_ff @(posedge east_clk) begin
-    tx_data <= skid_data[read_pointer];
-    east_epoch <= skid_epoch[read_pointer];
+    tx_data <= skid_data[head_pointer];
+    east_epoch <= skid_epoch[head_pointer];
   end
 
   always_ff @(posedge clk) begin

@@ -258,6 +258,7 @@ module qe_miss_handler
   logic [5:0] fill_tag;
   logic [KEY_BITS-1:0] fill_key;
   logic request_load;
+  logic second_valid;
   fill_request_t request_out;
 
   always_comb begin
@@ -280,24 +281,60 @@ module qe_miss_handler
   end
 
   // No fill leaves while returns of fills issued before a core reset may still arrive.
-  assign request_load = (!mem_req_valid | mem_req_ready) & !drain_active & (|fill_candidate);
-
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      mem_req_valid <= 1'b0;
-    end else if (!mem_req_valid | mem_req_ready) begin
-      mem_req_valid <= request_load;
-    end
-  end
+  // A fill enters the port queue only while its second entry is free, so the pick
+  // and the requested bits never wait for mem_req_ready.
+  assign request_load = !second_valid & !drain_active & (|fill_candidate);
 
   assign request_out.reserved = '0;
   assign request_out.tag = fill_tag;
   assign request_out.key = fill_key;
 
+  // NORTH PORT QUEUE
+  // The head drives the port. mem_req_ready only moves the queue, so it reaches
+  // the queue registers and their clock gates through one or two gates.
+  logic head_open;
+  logic head_load;
+  logic second_load;
+  fill_request_t second_request;
+
+  assign head_open = !mem_req_valid | mem_req_ready;
+  assign head_load = head_open & (second_valid | request_load);
+  assign second_load = !head_open & request_load;
+
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      mem_req_data <= request_out;
+    if (port_reset) begin
+      mem_req_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      mem_req_valid <= !head_open | second_valid | request_load;
+      second_valid <= !head_open & (second_valid | request_load);
     end
+  end
+
+  // Clock gates rather than data enables, so mem_req_ready drives no fan-out tree.
+  logic head_clk;
+  logic second_clk;
+
+  qe_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  qe_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    mem_req_data <= second_valid ? second_request : request_out;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_request <= request_out;
   end
 
   // CACHE FILLS

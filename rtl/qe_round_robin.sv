@@ -1,26 +1,33 @@
-// Round-robin choice of one request, starting after the last one granted.
+// Round-robin choice of one request, starting after the grant taken before the last one.
 module qe_round_robin #(
   parameter int INDEX_BITS = 7
 ) (
   input  logic                         clk,
   input  logic                         reset,
   input  logic [(1 << INDEX_BITS)-1:0] request,
-  input  logic                         advance,     // the grant is taken
+  input  logic                         advance,     // a grant was registered at the last edge
+  input  logic [INDEX_BITS-1:0]        last_index,  // that grant, from its register
   output logic                         grant_valid,
   output logic [INDEX_BITS-1:0]        grant_index
 );
 
   localparam int WIDTH = 1 << INDEX_BITS;
 
-  logic [INDEX_BITS-1:0] last_grant;
+  // The priority mask is a register loaded from the registered grant, so the search
+  // starts from a register and the mask decode is off the grant path. The start point
+  // trails by one grant, so a queue can win twice in a row before the others get a turn.
   logic [WIDTH-1:0] above_last;
   logic upper_found;
   logic [INDEX_BITS-1:0] upper_index;
   logic [INDEX_BITS-1:0] lowest_index;
 
-  always_comb begin
-    for (int position = 0; position < WIDTH; position++) begin
-      above_last[position] = INDEX_BITS'(position) > last_grant;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      above_last <= '0;
+    end else if (advance) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        above_last[position] <= INDEX_BITS'(position) > last_index;
+      end
     end
   end
 
@@ -41,13 +48,5 @@ module qe_round_robin #(
   );
 
   assign grant_index = upper_found ? upper_index : lowest_index;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last_grant <= '1;
-    end else if (advance && grant_valid) begin
-      last_grant <= grant_index;
-    end
-  end
 
 endmodule
