@@ -267,9 +267,13 @@ A send or receive doorbell writes the new producer index of its work queue.
 The doorbell unit then fetches every work request between the queue's fetch
 index and its producer index once, in index order. A fetch covers up to 8
 consecutive requests, and it ends at the producer index and at the last slot of
-the queue. Work queues with requests left to fetch wait in a list of 8 queues
-and are served in order. No fetch is issued while the fetch table holds its 32
-outstanding fetches, or during the drain time after a reset.
+the queue. Each work queue with requests left to fetch has a pending bit (512
+bits in flops), and a round-robin search over them picks the next queue to
+fetch for. The pending bits can never overflow, so a doorbell waits only for a
+slot of the context macro and never for room in the fetch table. No fetch is
+issued while the fetch table holds 30 outstanding fetches (one entry is kept
+free because the room check is registered), or during the drain time after a
+reset.
 
 The fetch table keeps the work queue, protection domain, first index and count
 of each outstanding fetch. The host interface returns fetches in issue order,

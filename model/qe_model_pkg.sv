@@ -320,6 +320,9 @@ package qe_model_pkg;
       // a fetch continues the queue or starts again at a dropped request
       found = 0;
       window = int'(INDEX_BITS'(fetched[wq] - sent[wq]));
+      // A full window can only be fetched again from its start, since software keeps the
+      // producer within one queue of the oldest unsent request, and both ends share a slot.
+      if (window >= size) window = size - 1;
       for (int i = window; i >= 0; i--) begin
         logic [INDEX_BITS-1:0] index;
         index = INDEX_BITS'(sent[wq] + i);

@@ -52,8 +52,6 @@ module qe_doorbell
   output logic [3:0]   doorbell_events
 );
 
-  localparam int PENDING_SLOTS = 8;
-
   typedef enum logic [2:0] {
     OP_SEND       = 3'd0,
     OP_RECEIVE    = 3'd1,
@@ -105,11 +103,11 @@ module qe_doorbell
     endcase
   end
 
-  assign doorbell_arriving = '{
-    operation: doorbell_operation,
-    endpoint: doorbell.endpoint,
-    index: doorbell.index[INDEX_BITS-1:0]
-  };
+  always_comb begin
+    doorbell_arriving.operation = doorbell_operation;
+    doorbell_arriving.endpoint = doorbell.endpoint;
+    doorbell_arriving.index = doorbell.index[INDEX_BITS-1:0];
+  end
 
   assign doorbell_count_next = doorbell_count + 2'(doorbell_accept) - 2'(doorbell_pop);
 
@@ -197,50 +195,24 @@ module qe_doorbell
   end
 
   // PENDING WORK QUEUES
-  // Work queues with descriptors left to fetch, in order, each at most once.
-  logic [PENDING_SLOTS-1:0] pending_valid;
-  logic [WQ_BITS-1:0] pending_wq [PENDING_SLOTS];
-  logic [2:0] pending_head;
-  logic [2:0] pending_tail;
-  logic [3:0] pending_count;
-  logic pending_push;
-  logic pending_pop;
-  logic pending_match;
+  logic pending_mark;
+  logic pending_take;
+  logic pending_candidate_valid;
+  logic [WQ_BITS-1:0] pending_candidate_wq;
+  logic pending_any;
   logic [WQ_BITS-1:0] compute_wq;
 
-  always_comb begin
-    pending_match = 1'b0;
-    for (int slot = 0; slot < PENDING_SLOTS; slot++) begin
-      if (pending_valid[slot] && pending_wq[slot] == compute_wq) begin
-        pending_match = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending_valid <= '0;
-      pending_head <= '0;
-      pending_tail <= '0;
-      pending_count <= '0;
-    end else begin
-      if (pending_pop) begin
-        pending_valid[pending_head] <= 1'b0;
-        pending_head <= pending_head + 3'd1;
-      end
-      if (pending_push) begin
-        pending_valid[pending_tail] <= 1'b1;
-        pending_tail <= pending_tail + 3'd1;
-      end
-      pending_count <= pending_count + 4'(pending_push) - 4'(pending_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pending_push) begin
-      pending_wq[pending_tail] <= compute_wq;
-    end
-  end
+  qe_doorbell_pending u_pending (
+    .clk             (clk),
+    .reset           (reset),
+    .mark_valid      (pending_mark),
+    .mark_wq         (compute_wq),
+    .take_valid      (pending_take),
+    .take_wq         (pending_candidate_wq),
+    .candidate_valid (pending_candidate_valid),
+    .candidate_wq    (pending_candidate_wq),
+    .any_pending     (pending_any)
+  );
 
   // FETCH TABLE
   logic table_push;
@@ -278,21 +250,29 @@ module qe_doorbell
   logic compute_valid;
   logic df_skid_valid;
   logic issue_slot;
-  logic pending_room;
   logic [3:0] source_request;               // doorbell, rewind, ring, fetch
   logic [1:0] source_priority;
   logic [1:0] source_grant;
   logic grant;
 
+  // Room for the fetch of an operation starting now and of one already in flight. The
+  // check is a cycle old, so it keeps one more entry free.
+  logic fetch_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_room <= 1'b0;
+    end else begin
+      fetch_room <= table_occupancy < 6'(FETCH_SLOTS - 2);
+    end
+  end
+
   assign issue_slot = ports_open && !init_active && !read_valid && !compute_valid;
 
-  // Room in the pending queue for this operation and the one in the data stage.
-  assign pending_room = pending_count + 4'(data_valid) < 4'(PENDING_SLOTS);
-
-  assign source_request[0] = doorbell_count != 2'd0 && pending_room;
-  assign source_request[1] = rewind_held && pending_room;
+  assign source_request[0] = doorbell_count != 2'd0;
+  assign source_request[1] = rewind_held;
   assign source_request[2] = ring_held;
-  assign source_request[3] = pending_count != 4'd0 && !drain_active && table_occupancy < 6'(FETCH_SLOTS - 1) && !df_skid_valid;
+  assign source_request[3] = pending_candidate_valid && !drain_active && fetch_room && !df_skid_valid;
 
   always_comb begin
     source_grant = source_priority;
@@ -307,7 +287,7 @@ module qe_doorbell
   assign doorbell_pop = grant && source_grant == 2'd0;
   assign rewind_pop = grant && source_grant == 2'd1;
   assign ring_pop = grant && source_grant == 2'd2;
-  assign pending_pop = grant && source_grant == 2'd3;
+  assign pending_take = grant && source_grant == 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -347,15 +327,19 @@ module qe_doorbell
           read_index <= held_rewind_index;
         end
         2'd2: begin
-          read_operation <= held_ring_write ? OP_RING_WRITE : OP_RING_READ;
+          if (held_ring_write) begin
+            read_operation <= OP_RING_WRITE;
+          end else begin
+            read_operation <= OP_RING_READ;
+          end
           read_endpoint <= held_ring_endpoint;
           read_receive <= 1'b0;
           read_index <= '0;
         end
         default: begin
           read_operation <= OP_FETCH;
-          read_endpoint <= pending_wq[pending_head][8:1];
-          read_receive <= pending_wq[pending_head][0];
+          read_endpoint <= pending_candidate_wq[8:1];
+          read_receive <= pending_candidate_wq[0];
           read_index <= '0;
         end
       endcase
@@ -397,7 +381,7 @@ module qe_doorbell
   );
 
   // DATA STAGE
-  // The write of the operation two cycles ahead lands after this read, so it is forwarded.
+  logic forward_write;
   operation_t data_operation;
   logic [EP_BITS-1:0] data_endpoint;
   logic data_receive;
@@ -420,7 +404,7 @@ module qe_doorbell
     data_index <= read_index;
   end
 
-  assign stored_context = (write_valid && write_endpoint == data_endpoint) ? write_context : context_read_data;
+  assign stored_context = forward_write ? write_context : context_read_data;
 
   always_comb begin
     merged_context = stored_context;
@@ -438,6 +422,44 @@ module qe_doorbell
       default: merged_context = stored_context;
     endcase
   end
+
+  // The queue's own fields are selected here, to keep the compute stage short.
+  logic [INDEX_BITS-1:0] data_producer;
+  logic [INDEX_BITS-1:0] data_fetch;
+  logic [3:0] data_log_size;
+  logic [HOST_PAGE_BITS-1:0] data_base;
+  logic [INDEX_BITS-1:0] data_mask;
+
+  assign data_producer = data_receive ? merged_context.receive_producer : merged_context.send_producer;
+  assign data_fetch = data_receive ? merged_context.receive_fetch : merged_context.send_fetch;
+  assign data_log_size = data_receive ? merged_context.receive_log_size : merged_context.send_log_size;
+  assign data_base = data_receive ? merged_context.receive_base : merged_context.send_base;
+
+  always_comb begin
+    for (int position = 0; position < INDEX_BITS; position++) begin
+      data_mask[position] = 4'(position) < data_log_size;
+    end
+  end
+
+  // fetch limits
+  // A fetch stops at eight requests, at the producer and at the end of the ring.
+  logic [INDEX_BITS-1:0] data_remaining;
+  logic data_near_wrap;
+  logic [3:0] data_cap;
+
+  assign data_remaining = data_producer - data_fetch;
+  assign data_near_wrap = &(data_fetch[11:3] | ~data_mask[11:3]);
+  assign data_cap = data_near_wrap ? {1'b0, ~data_fetch[2:0] & data_mask[2:0]} + 4'd1 : 4'd8;
+
+  // fetch address
+  // The page number is added in two parts, and the compute stage applies the carry.
+  logic [INDEX_BITS-1:0] data_offset;
+  logic [6:0] data_page_low;
+  logic [HOST_PAGE_BITS-7:0] data_page_high_next;
+
+  assign data_offset = data_fetch & data_mask;
+  assign data_page_low = {1'b0, data_base[5:0]} + {1'b0, data_offset[11:6]};
+  assign data_page_high_next = data_base[HOST_PAGE_BITS-1:6] + 1'b1;
 
   // COMPUTE STAGE
   operation_t compute_operation;
@@ -462,57 +484,52 @@ module qe_doorbell
 
   // queue fields
   logic [INDEX_BITS-1:0] queue_producer;
-  logic [3:0] queue_log_size;
-  logic [HOST_PAGE_BITS-1:0] queue_base;
-  logic [INDEX_BITS-1:0] queue_mask;
-  logic [INDEX_BITS-1:0] queue_offset;
   logic [INDEX_BITS-1:0] queue_remaining;
-
-  assign queue_producer = compute_receive ? compute_context.receive_producer : compute_context.send_producer;
-  assign queue_fetch = compute_receive ? compute_context.receive_fetch : compute_context.send_fetch;
-  assign queue_log_size = compute_receive ? compute_context.receive_log_size : compute_context.send_log_size;
-  assign queue_base = compute_receive ? compute_context.receive_base : compute_context.send_base;
-
-  always_comb begin
-    for (int position = 0; position < INDEX_BITS; position++) begin
-      queue_mask[position] = 4'(position) < queue_log_size;
-    end
-  end
-
-  assign queue_offset = queue_fetch & queue_mask;
-  assign queue_remaining = queue_producer - queue_fetch;
-
-  // fetch size
-  // A fetch stops at eight requests, at the producer and at the end of the ring.
-  logic near_wrap;
   logic [3:0] fetch_cap;
-  logic fetch_fits;
-  logic [INDEX_BITS-1:0] fetch_after;
+  logic [INDEX_BITS-1:0] fetch_step;
+  logic [6:0] page_low;
+  logic [HOST_PAGE_BITS-7:0] page_high;
+  logic [HOST_PAGE_BITS-7:0] page_high_next;
+  logic [5:0] request_offset;
   logic [39:0] fetch_address;
 
-  assign near_wrap = &(queue_fetch[11:3] | ~queue_mask[11:3]);
-  assign fetch_cap = near_wrap ? {1'b0, ~queue_fetch[2:0] & queue_mask[2:0]} + 4'd1 : 4'd8;
+  always_ff @(posedge clk) begin
+    queue_producer <= data_producer;
+    queue_fetch <= data_fetch;
+    queue_remaining <= data_remaining;
+    fetch_cap <= data_cap;
+    fetch_step <= data_fetch + 12'(data_cap);
+    page_low <= data_page_low;
+    page_high <= data_base[HOST_PAGE_BITS-1:6];
+    page_high_next <= data_page_high_next;
+    request_offset <= data_offset[5:0];
+  end
+
+  // fetch size
+  logic fetch_fits;
+  logic [INDEX_BITS-1:0] fetch_after;
+
+  assign fetch_address = {page_low[6] ? page_high_next : page_high, page_low[5:0], request_offset, 6'd0};
   assign fetch_fits = queue_remaining[11:4] == 8'd0 && queue_remaining[3:0] <= fetch_cap;
   assign table_push_count = fetch_fits ? queue_remaining[3:0] : fetch_cap;
-  assign fetch_after = fetch_fits ? queue_producer : queue_fetch + 12'(fetch_cap);
-  assign fetch_address = {queue_base + 28'(queue_offset[11:6]), queue_offset[5:0], 6'd0};
+  assign fetch_after = fetch_fits ? queue_producer : fetch_step;
 
   // decisions
   logic queue_operation;
-  logic doorbell_operation_done;
+  logic compute_doorbell;
   logic doorbell_operation_dropped;
   logic queue_work;
   logic compute_write;
   endpoint_context_t updated_context;
 
-  assign queue_operation = compute_operation inside {OP_SEND, OP_RECEIVE, OP_REWIND, OP_FETCH};
-  assign doorbell_operation_done = compute_operation inside {OP_SEND, OP_RECEIVE, OP_COMPLETION} && compute_context.enabled;
-  assign doorbell_operation_dropped = compute_operation == OP_BAD || (compute_operation inside {OP_SEND, OP_RECEIVE, OP_COMPLETION} && !compute_context.enabled);
+  assign queue_operation = compute_operation == OP_SEND || compute_operation == OP_RECEIVE || compute_operation == OP_REWIND || compute_operation == OP_FETCH;
+  assign compute_doorbell = compute_operation == OP_SEND || compute_operation == OP_RECEIVE || compute_operation == OP_COMPLETION;
+  assign doorbell_operation_dropped = compute_operation == OP_BAD || (compute_doorbell && !compute_context.enabled);
   assign queue_work = compute_valid && queue_operation && compute_context.enabled && queue_remaining != 12'd0;
 
-  // A doorbell fetches at once only while no other queue waits, to keep the pending order.
-  assign table_push = queue_work && !drain_active && table_occupancy != 6'(FETCH_SLOTS) && !df_skid_valid && (compute_operation == OP_FETCH || pending_count == 4'd0);
-  assign pending_push = queue_work && !(table_push && fetch_fits) && !pending_match;
+  // A doorbell fetches at once only while no other queue waits, so waiting queues are not passed over.
+  assign table_push = queue_work && !drain_active && table_occupancy != 6'(FETCH_SLOTS) && !df_skid_valid && (compute_operation == OP_FETCH || !pending_any);
+  assign pending_mark = queue_work && !(table_push && fetch_fits);
 
   always_comb begin
     updated_context = compute_context;
@@ -525,7 +542,7 @@ module qe_doorbell
     end
   end
 
-  assign compute_write = compute_valid && ((compute_operation inside {OP_SEND, OP_RECEIVE} && compute_context.enabled) || compute_operation inside {OP_REWIND, OP_RING_WRITE} || table_push);
+  assign compute_write = compute_valid && (((compute_operation == OP_SEND || compute_operation == OP_RECEIVE) && compute_context.enabled) || compute_operation == OP_REWIND || compute_operation == OP_RING_WRITE || table_push);
 
   // WRITE STAGE
   always_ff @(posedge clk) begin
@@ -539,6 +556,16 @@ module qe_doorbell
   always_ff @(posedge clk) begin
     write_endpoint <= compute_wq[8:1];
     write_context <= updated_context;
+  end
+
+  // The operation now in the read stage reads before this write lands, so its data
+  // stage takes the written word instead of the macro output.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_write <= 1'b0;
+    end else begin
+      forward_write <= compute_write && compute_wq[8:1] == read_endpoint;
+    end
   end
 
   // DESCRIPTOR FETCH PORT
@@ -593,8 +620,8 @@ module qe_doorbell
       doorbell_events <= '0;
     end else begin
       consumer_valid <= compute_valid && compute_operation == OP_COMPLETION && compute_context.enabled;
-      ctx_response_valid <= compute_valid && compute_operation inside {OP_RING_READ, OP_RING_WRITE};
-      doorbell_events[0] <= compute_valid && doorbell_operation_done;
+      ctx_response_valid <= compute_valid && (compute_operation == OP_RING_READ || compute_operation == OP_RING_WRITE);
+      doorbell_events[0] <= doorbell_accept;
       doorbell_events[1] <= compute_valid && doorbell_operation_dropped;
       doorbell_events[2] <= table_push;
       doorbell_events[3] <= compute_valid && compute_operation == OP_REWIND;
@@ -611,7 +638,6 @@ module qe_doorbell
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset) !(read_valid && write_valid));
-  assert property (@(posedge clk) disable iff (reset) !pending_push || pending_count < 4'(PENDING_SLOTS));
   assert property (@(posedge clk) disable iff (reset) !table_push || !df_skid_valid);
 
 endmodule

@@ -38,7 +38,12 @@ module qe_fetch_table
   logic [FETCH_SLOTS-1:0] entry_write;
   logic [FETCH_SLOTS-1:0] entry_clk;
 
-  assign push_entry = '{wq: push_wq, pd: push_pd, index: push_index, count: push_count};
+  always_comb begin
+    push_entry.wq = push_wq;
+    push_entry.pd = push_pd;
+    push_entry.index = push_index;
+    push_entry.count = push_count;
+  end
 
   for (genvar slot = 0; slot < FETCH_SLOTS; slot++) begin : g_entry
     fetch_entry_t stored;
