@@ -11,8 +11,10 @@ second review, which worked the same kind of cases through the fixed plan.
 Each row names the testbench run (``test=NAME``), flow run or protocol model
 that shows the fix. A row stays open until every run it names exists and
 passes. The model runs pass (*Protocol models*, section Results), and the model
-check changed the fixes of C1 and C4. No testbench or flow run has passed yet,
-so every row is open.
+check changed the fixes of C1 and C4. Rows marked closed have every named
+testbench run passing in sign-off's bench check on the RTL of commit
+``4611716`` (all twelve runs). Rows that name a clock-tree, hold, IR or
+four-state run stay open until that run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ so every row is open.
        fetched again when its entries have left. Fetches return in order.
      - work request and pipeline models (*Protocol models*), ``test=misses``,
        ``test=gate``
-     - open
+     - closed
    * - R2
      - A consumer update to a full completion queue lands between a release's
        context read and its full check. The update clears a block that is not
@@ -49,7 +51,7 @@ so every row is open.
        releases of the queue in flight and puts them back at the head in
        order.
      - completion merge model (*Protocol models*), ``test=completion``
-     - open
+     - closed
    * - R3
      - The fakeram macros have no write mask, so a fill into way 1 also writes
        way 0. Written from the copy read at lookup time, a key invalidated in
@@ -57,10 +59,11 @@ so every row is open.
        neighbour.
      - high
      - Fills and invalidations read the set and then write both ways (two bank
-       cycles, counted as contention), with forwarding to lookups of the set.
+       cycles, counted as contention). The bank is reserved for both cycles,
+       so no lookup reads the set between them and nothing needs forwarding.
        Our own macro models replace the kit's, which ORs write data.
      - ``test=invalidate``
-     - open
+     - closed
    * - R4
      - A request that hit key X waits in the miss buffer behind a miss of its
        queue. The ring invalidates X, which clears the cache and marks the
@@ -71,7 +74,7 @@ so every row is open.
        ring response waits until all of them have left east (epochs), and
        outstanding fills are not written to the cache.
      - work request model (*Protocol models*), ``test=invalidate``
-     - open
+     - closed
    * - R5
      - Cache valid bits and both context tables are in macros, which reset
        does not touch. After a core reset every key cached before it stays
@@ -108,7 +111,7 @@ so every row is open.
        contention-free traffic, and the random-key rate is reported too.
      - ``test=misses`` (four entries of one key), ``test=workload``
        (rates and hit latency)
-     - open
+     - closed
    * - R8
      - The out stage stalls for a replay while request R's set is latched in
        the macro. At the next edge the bank output register holds, the macro
@@ -120,7 +123,7 @@ so every row is open.
        with room for all of them. The completion release does the same before
        the west port.
      - ``test=replay``, ``test=random``
-     - open
+     - closed
    * - R9
      - The host interface and the memory controller are not reset with this
        instance. After a core reset a fill with tag 13 returns into the slot
@@ -131,7 +134,7 @@ so every row is open.
        drops returns that match no outstanding request. ``mem_rsp`` has a
        ready. The integration notes give the maximum return time.
      - ``test=core_reset``
-     - open
+     - closed
    * - R10
      - With a 66 um corridor the bands are 83 um high, and the 84 um macros
        reach into the corridor even when flush with the core edge.
@@ -150,14 +153,14 @@ so every row is open.
        the logic behind them is never in reset while they are high. This
        replaces the gating by the asynchronous reset, see C6.
      - ``test=core_reset``, ``test=resets``
-     - open
+     - closed
    * - S2
      - Send and receive doorbells, or a ring write, to one endpoint in
        consecutive cycles lose an update of the shared context word.
      - low
      - Read-modify-write with forwarding between operations on one endpoint.
      - ``test=protocol``
-     - open
+     - closed
    * - S3
      - A doorbell needs a read and a write of the single-port context macro,
        so doorbells run at 400 M/s. One request a doorbell is then below
@@ -166,7 +169,7 @@ so every row is open.
      - None, the macro is single-port by requirement. A fetch covers up to 8
        requests, and the specification states the doorbell rate.
      - ``test=workload`` (doorbell rate figure)
-     - open
+     - closed
    * - S4
      - About 1,400 macro inputs each need 50 ps of hold at FF.
      - low
@@ -189,7 +192,7 @@ so every row is open.
      - Fetches return in issue order, and every tag is checked against the
        oldest outstanding fetch. A mismatch is dropped and counted.
      - ``test=protocol``
-     - open
+     - closed
    * - S7
      - A combinational path from ``tx_ready`` to ``wr_ready`` would leave
        160 ps to cross the block.
@@ -210,7 +213,7 @@ so every row is open.
        then showed that ``cpl_ready`` must be low whenever the buffer is full
        (*Protocol models*, section Finding 2).
      - completion merge model (*Protocol models*), ``test=overflow``
-     - open
+     - closed
    * - C2
      - The miss buffer has one free entry, and five requests are between the
        split and decide stages. All five miss. The first takes the entry, and
@@ -220,7 +223,7 @@ so every row is open.
        entry for it and for every request already between split and decide.
        A request that hits gives its reservation back at decide.
      - work request and pipeline models (*Protocol models*), ``test=misses``
-     - open
+     - closed
    * - C3
      - Request 3 of a queue hits and waits in the skid buffer with
        ``tx_ready`` low. Request 4 of the same queue misses, its fill returns,
@@ -231,7 +234,7 @@ so every row is open.
        The skid buffer has room for every request in flight plus one replay
        slot. A miss-buffer entry stays valid until its replay is written.
      - pipeline model (*Protocol models*), ``test=replay``
-     - open
+     - closed
    * - C4
      - Four work queues each hold 2 miss-buffer entries behind slow fills, and
        the plan then stalls the decide stage. The stages up to decide cannot
@@ -244,7 +247,7 @@ so every row is open.
        such requests only while no gate is free was not enough (*Protocol
        models*, section Finding 1).
      - pipeline model (*Protocol models*), ``test=gate``
-     - open
+     - closed
    * - C5
      - The transport engine still posts completions of requests sent before a
        core reset. They are released into completion queues that software has
@@ -255,7 +258,7 @@ so every row is open.
        integration notes require software to flush this instance's requests
        from the transport engine first.
      - ``test=core_reset``
-     - open
+     - closed
    * - C6
      - Port ready and valid gated by the asynchronously asserted reset change
        at a time unrelated to ``clk_core``. A reset between edges can change a
@@ -268,4 +271,4 @@ so every row is open.
        sides of the bridge recover from a reset of the other. The minimum
        reset pulse is 8 ``clk_ring`` cycles.
      - ``test=resets``, ``test=core_reset``, ``test=ring_reset``
-     - open
+     - closed

@@ -126,12 +126,13 @@ four lanes, against the limit of 10 that the transport scheduler reserves.
    * - 0
      - accept
      - west port registers
-     - work request and ``wr_tag`` captured
+     - work request captured, ``wr_tag`` checked against the oldest fetch,
+       whose work queue, domain and index are stored with the request
    * - 1
      - split
      - descriptor
-     - tag check against the fetch table, header decode, key to bank, set
-       and tag, bank-conflict check, lane assignment, lookup registers
+     - header decode, key to bank, set and tag, bank-conflict check, lane
+       assignment, lookup registers
    * - 2
      - request
      - request crossbar
@@ -186,8 +187,8 @@ which issues a request only when all of these hold:
   requests in flight that may need one (see below).
 
 Split computes the reservations from the tables as they stand at the start of
-the cycle. It counts the skid entry that the east port removes in the same
-cycle, which it can because ``tx_ready`` comes from a flop. A held split stage
+the cycle. The east port's pops are counted one cycle late (``tx_ready`` only
+loads a pop register), which the skid depth allows for. A held split stage
 holds the accept register and, through it, ``wr_ready``.
 ``tx_ready`` low fills the skid buffer and so holds the split stage in turn.
 A request that hits gives back its miss-buffer reservation at decide.
@@ -207,6 +208,12 @@ queue q it applies these rules in turn:
 #. If any entry missed, or q holds an entry in the miss buffer, the request is
    written to the miss buffer and a fill is sent for each missed entry.
 #. Otherwise the request is translated and written to the skid buffer.
+
+Fill requests are picked one per cycle into a registered choice and then
+written to a two-entry queue at the north port, whose head drives
+``mem_req_valid`` and ``mem_req_data``. ``mem_req_ready`` only moves that
+queue, so the port input reaches two cells. A replay copies its entry into a
+register before the address add, and takes one cycle more than a hit.
 
 A miss-buffer entry is released when all its fills have returned and no older
 entry of its work queue is left in the buffer. Its missed entries are checked
@@ -279,9 +286,10 @@ The fetch table keeps the work queue, protection domain, first index and count
 of each outstanding fetch. The host interface returns fetches in issue order,
 with the fetch's tag on every work request. The block takes the work queue,
 domain and index of a work request from the oldest outstanding fetch and never
-from the descriptor, which user software writes. A work request whose tag does
-not match the oldest fetch, or that arrives while no fetch is outstanding, is
-dropped and counted.
+from the descriptor, which user software writes. The check is made as the
+request is taken at the port, and the fetch's fields travel with the request.
+A work request whose tag does not match the oldest fetch, or that arrives
+while no fetch is outstanding, is dropped there and counted.
 
 A doorbell needs a read and a write of the single-port context macro, so the
 doorbell unit starts an operation at most every other cycle. The sustained
@@ -294,7 +302,11 @@ Completion merge
 Completions arrive one per cycle and are written to a free slot of the 128-slot
 completion buffer. Each completion names its work queue and completion queue.
 Every completion queue keeps the list of its held slots in arrival order, with
-head and tail in flops and a next pointer per slot. A round-robin arbiter
+head and tail in flops and a next pointer per slot. A queue's head, tail link
+and empty flag are updated in the cycle after the pop, and a pick of the same
+queue in that cycle takes the popped slot's successor through a bypass, so no
+cycle holds two 128-entry lookups in series. Consumer updates from the doorbell
+unit are registered at the merge before they reach the full check. A round-robin arbiter
 picks, every cycle, one queue that has held slots and is either not blocked
 or in the overflow state. The
 release pipeline reads the slot and the queue's context, sends the 256-bit

@@ -52,6 +52,26 @@ module qe_completion_merge
     end
   end
 
+  // CONSUMER UPDATES
+  // Updates from the doorbell unit are registered here first, because the doorbell unit
+  // sits across the die and the update is forwarded into the full check and the lists.
+  logic update_valid;
+  logic [CQ_BITS-1:0] update_cq;
+  logic [INDEX_BITS-1:0] update_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= consumer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_cq <= consumer_cq;
+    update_index <= consumer_index;
+  end
+
   // INPUT QUEUE
   logic input_accept;
   logic input_pop;
@@ -342,7 +362,7 @@ module qe_completion_merge
     end
   end
 
-  assign r1_consumer = (consumer_valid && consumer_cq == r1_cq) ? consumer_index : consumer[r1_cq];
+  assign r1_consumer = (update_valid && update_cq == r1_cq) ? update_index : consumer[r1_cq];
   assign r1_cancel = restore_valid && !r1_ring && r1_cq == r2_cq;
 
   always_ff @(posedge clk) begin
@@ -391,8 +411,8 @@ module qe_completion_merge
   assign check_context = (r3_write && r2_same_queue) ? r3_context : r2_context;
 
   always_comb begin
-    if (consumer_valid && consumer_cq == r2_cq) begin
-      check_consumer = consumer_index;
+    if (update_valid && update_cq == r2_cq) begin
+      check_consumer = update_index;
     end else if (r3_ring_write && r2_same_queue) begin
       check_consumer = r3_context.producer;
     end else begin
@@ -505,7 +525,7 @@ module qe_completion_merge
   always_comb begin
     for (int queue = 0; queue < CQ_COUNT; queue++) begin
       ring_select[queue] = init_active ? init_index[6:0] == CQ_BITS'(queue) : ring_write && r2_cq == CQ_BITS'(queue);
-      consumer_select[queue] = consumer_valid && consumer_cq == CQ_BITS'(queue);
+      consumer_select[queue] = update_valid && update_cq == CQ_BITS'(queue);
     end
   end
 
@@ -521,7 +541,7 @@ module qe_completion_merge
     );
 
     always_ff @(posedge consumer_clk) begin
-      stored <= ring_select[queue] ? ring_consumer : consumer_index;
+      stored <= ring_select[queue] ? ring_consumer : update_index;
     end
 
     assign consumer[queue] = stored;

@@ -71,7 +71,9 @@ module qe_descriptor
 
   typedef struct packed {
     logic epoch;
-    logic [7:0] tag;
+    logic [WQ_BITS-1:0] wq;
+    logic [PD_BITS-1:0] pd;
+    logic [INDEX_BITS-1:0] index;
     logic [7:0] opcode;
     logic [2:0] count;
     logic [31:0] immediate;
@@ -87,6 +89,8 @@ module qe_descriptor
   logic head_valid;
   logic spare_valid;
   logic accept;
+  logic fetch_match;
+  logic keep;
   logic advance;
   logic head_free;
   logic spare_to_head;
@@ -100,17 +104,26 @@ module qe_descriptor
 
   assign request_in = work_request_t'(wr_data);
   assign slot_in.epoch = epoch;
-  assign slot_in.tag = wr_tag;
+  assign slot_in.wq = fetch_wq;
+  assign slot_in.pd = fetch_pd;
+  assign slot_in.index = fetch_index;
   assign slot_in.opcode = request_in.header.opcode;
   assign slot_in.count = request_in.header.count;
   assign slot_in.immediate = request_in.header.immediate;
   assign slot_in.entry = request_in.entry;
 
+  // FETCH TAG CHECK
+  // The oldest fetch is taken as the request enters, and its fields travel with the
+  // request, so the fetch table update does not wait for the split decision.
   assign accept = wr_valid & wr_ready;
+  assign fetch_match = fetch_valid & (fetch_tag == wr_tag);
+  assign keep = accept & fetch_match;
+  assign fetch_consume = keep;
+
   assign head_free = !head_valid | advance;
   assign spare_to_head = head_free & spare_valid;
-  assign in_to_head = accept & head_free & !spare_valid;
-  assign in_to_spare = accept & !in_to_head;
+  assign in_to_head = keep & head_free & !spare_valid;
+  assign in_to_spare = keep & !in_to_head;
   assign head_load = spare_to_head | in_to_head;
   assign head_next = spare_valid ? spare : slot_in;
   assign head_valid_next = (head_valid & !advance) | head_load;
@@ -206,7 +219,6 @@ module qe_descriptor
   assign last = rest == '0;
 
   // QUEUE STATE FOR THE FIRST BEAT
-  logic fetch_match;
   logic [GATE_SLOTS-1:0] gate_hit;
   logic [GATE_SLOTS-1:0] gate_return;
   logic [GATE_SLOTS-1:0] clearing;
@@ -217,8 +229,6 @@ module qe_descriptor
   logic [3:0] flight_count;
   logic [3:0] miss_free;
 
-  assign fetch_match = fetch_valid & (fetch_tag == head.tag);
-
   // At least two entries in the miss buffer and requests in flight together.
   logic [MISS_SLOTS+FLIGHT-1:0] queue_member;
   logic queue_any;
@@ -226,10 +236,10 @@ module qe_descriptor
 
   always_comb begin
     for (int s = 0; s < MISS_SLOTS; s++) begin
-      queue_member[s] = miss_valid[s] & (miss_wq[s] == fetch_wq);
+      queue_member[s] = miss_valid[s] & (miss_wq[s] == head.wq);
     end
     for (int i = 0; i < FLIGHT; i++) begin
-      queue_member[MISS_SLOTS + i] = flight_valid[i] & (flight_wq[i] == fetch_wq);
+      queue_member[MISS_SLOTS + i] = flight_valid[i] & (flight_wq[i] == head.wq);
     end
     queue_any = 1'b0;
     queue_two = 1'b0;
@@ -241,8 +251,8 @@ module qe_descriptor
 
   always_comb begin
     for (int g = 0; g < GATE_SLOTS; g++) begin
-      gate_hit[g] = gate_valid[g] & (gate_wq[g] == fetch_wq);
-      gate_return[g] = gate_hit[g] & (gate_index[g] == fetch_index);
+      gate_hit[g] = gate_valid[g] & (gate_wq[g] == head.wq);
+      gate_return[g] = gate_hit[g] & (gate_index[g] == head.index);
     end
   end
 
@@ -280,7 +290,6 @@ module qe_descriptor
   logic first_ok;
   logic beat_go;
   logic first_beat;
-  logic drop;
 
   assign room_ok = (5'(skid_count) + 5'(flight_count) + 5'd2) <= 5'(SKID_DEPTH);
   assign miss_ok = miss_free > flight_count;
@@ -288,12 +297,10 @@ module qe_descriptor
   // A replay writes the skid buffer only in a cycle without a decision, so one
   // bubble is let through when the stages after split are all taken.
   assign bubble_hold = replay_waiting & (&flight_valid);
-  assign first_ok = fetch_match & room_ok & miss_ok & gate_ok & !bubble_hold;
+  assign first_ok = room_ok & miss_ok & gate_ok & !bubble_hold;
   assign beat_go = head_valid & (started | first_ok) & ((|select) | last);
   assign first_beat = beat_go & !started;
-  assign drop = head_valid & !started & !fetch_match;
-  assign advance = drop | (beat_go & last);
-  assign fetch_consume = first_beat;
+  assign advance = beat_go & last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -315,23 +322,14 @@ module qe_descriptor
     end
   end
 
-  // FETCH FIELDS OF THE REQUEST IN SPLIT
-  logic [WQ_BITS-1:0] saved_wq;
-  logic [PD_BITS-1:0] saved_pd;
-  logic [INDEX_BITS-1:0] saved_index;
+  // GATE NEED OF THE REQUEST IN SPLIT
   logic saved_gate;
-  logic [WQ_BITS-1:0] request_wq;
 
   always_ff @(posedge clk) begin
     if (first_beat) begin
-      saved_wq <= fetch_wq;
-      saved_pd <= fetch_pd;
-      saved_index <= fetch_index;
       saved_gate <= gate_possible;
     end
   end
-
-  assign request_wq = started ? saved_wq : fetch_wq;
 
   // LANE ASSIGNMENT, ENTRY k ON LANE k MOD LANES
   logic [LANES-1:0] lane_select;
@@ -371,10 +369,10 @@ module qe_descriptor
     split_epoch <= head.epoch;
     split_gate <= started ? saved_gate : gate_possible;
     split_format <= format;
-    split_right_write <= request_wq[0] | (head.opcode == OPCODE_READ);
-    split_wq <= request_wq;
-    split_index <= started ? saved_index : fetch_index;
-    split_pd <= started ? saved_pd : fetch_pd;
+    split_right_write <= head.wq[0] | (head.opcode == OPCODE_READ);
+    split_wq <= head.wq;
+    split_index <= head.index;
+    split_pd <= head.pd;
     split_opcode <= head.opcode;
     split_count <= head.count;
     split_immediate <= head.immediate;
@@ -393,7 +391,7 @@ module qe_descriptor
       dropped_event <= 1'b0;
     end else begin
       accepted_event <= accept;
-      dropped_event <= drop;
+      dropped_event <= accept & !fetch_match;
     end
   end
 

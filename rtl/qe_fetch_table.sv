@@ -65,21 +65,66 @@ module qe_fetch_table
   end
 
   // OLDEST FETCH
+  // Both next states are formed without fetch_consume, which only selects between
+  // them, because it comes from the work request port of the descriptor.
   logic [7:0] head_tag;                      // entry at the outputs, or the next one to load
   logic [3:0] fetch_left;
-  logic last_request;
-  logic load;
-  logic [7:0] load_tag;
-  logic load_available;
-  fetch_entry_t load_entry;
+  logic fetch_last;                          // one request left
+  logic take;
+  logic [7:0] next_tag;
+  fetch_entry_t head_entry;
+  fetch_entry_t next_entry;
 
   assign occupancy = 6'(push_tag - head_tag);
-  assign last_request = fetch_valid && fetch_consume && fetch_left == 4'd1;
-  assign load = !fetch_valid || last_request;
-  assign load_tag = fetch_valid ? head_tag + 8'd1 : head_tag;
-  assign load_available = push_tag != load_tag;
-  assign load_entry = entry[load_tag[4:0]];
   assign fetch_tag = head_tag;
+  assign take = fetch_valid & fetch_consume;
+  assign next_tag = head_tag + 8'd1;
+  assign head_entry = entry[head_tag[4:0]];
+  assign next_entry = entry[next_tag[4:0]];
+
+  // Next state without a request taken
+  logic idle_valid;
+  logic [8:0] idle_wq;
+  logic [7:0] idle_pd;
+  logic [11:0] idle_index;
+  logic [3:0] idle_left;
+
+  always_comb begin
+    idle_valid = fetch_valid;
+    idle_wq = fetch_wq;
+    idle_pd = fetch_pd;
+    idle_index = fetch_index;
+    idle_left = fetch_left;
+    if (!fetch_valid) begin
+      idle_valid = push_tag != head_tag;
+      idle_wq = head_entry.wq;
+      idle_pd = head_entry.pd;
+      idle_index = head_entry.index;
+      idle_left = head_entry.count;
+    end
+  end
+
+  // Next state with a request taken
+  logic taken_valid;
+  logic [8:0] taken_wq;
+  logic [7:0] taken_pd;
+  logic [11:0] taken_index;
+  logic [3:0] taken_left;
+
+  always_comb begin
+    taken_valid = 1'b1;
+    taken_wq = fetch_wq;
+    taken_pd = fetch_pd;
+    taken_index = fetch_index + 12'd1;
+    taken_left = fetch_left - 4'd1;
+    if (fetch_last) begin
+      taken_valid = push_tag != next_tag;
+      taken_wq = next_entry.wq;
+      taken_pd = next_entry.pd;
+      taken_index = next_entry.index;
+      taken_left = next_entry.count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,29 +135,25 @@ module qe_fetch_table
       if (push_valid) begin
         push_tag <= push_tag + 8'd1;
       end
-      if (last_request) begin
-        head_tag <= head_tag + 8'd1;
+      if (take & fetch_last) begin
+        head_tag <= next_tag;
       end
-      if (load) begin
-        fetch_valid <= load_available;
-      end
+      fetch_valid <= take ? taken_valid : idle_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      fetch_wq <= load_entry.wq;
-      fetch_pd <= load_entry.pd;
-      fetch_index <= load_entry.index;
-      fetch_left <= load_entry.count;
-    end else if (fetch_consume) begin
-      fetch_index <= fetch_index + 12'd1;
-      fetch_left <= fetch_left - 4'd1;
-    end
+    fetch_wq <= take ? taken_wq : idle_wq;
+    fetch_pd <= take ? taken_pd : idle_pd;
+    fetch_index <= take ? taken_index : idle_index;
+    fetch_left <= take ? taken_left : idle_left;
+    fetch_last <= take ? taken_left == 4'd1 : idle_left == 4'd1;
   end
 
   // CHECKS
+  assert property (@(posedge clk) disable iff (reset) !fetch_consume || fetch_valid);
   assert property (@(posedge clk) disable iff (reset) !push_valid || occupancy < 6'(FETCH_SLOTS));
   assert property (@(posedge clk) disable iff (reset) !fetch_valid || fetch_left != 4'd0);
+  assert property (@(posedge clk) disable iff (reset) !fetch_valid || fetch_last == (fetch_left == 4'd1));
 
 endmodule

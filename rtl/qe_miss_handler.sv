@@ -255,6 +255,9 @@ module qe_miss_handler
   // FILL REQUESTS
   logic [FILLS-1:0] fill_candidate;
   logic [FILLS-1:0] fill_pick;
+  logic [FILLS-1:0] picked;
+  logic picked_valid;
+  logic pick_load;
   logic [5:0] fill_tag;
   logic [KEY_BITS-1:0] fill_key;
   logic request_load;
@@ -267,23 +270,44 @@ module qe_miss_handler
         fill_candidate[s * ENTRIES + k] = miss_valid[s] & waiting[s][k] & !requested[s][k];
       end
     end
-    fill_pick = '0;
-    fill_tag = '0;
-    fill_key = '0;
-    for (int n = FILLS - 1; n >= 0; n--) begin
-      if (fill_candidate[n]) begin
-        fill_pick = '0;
-        fill_pick[n] = 1'b1;
-        fill_tag = {1'b0, 5'(n)};
-        fill_key = entry_result[n / ENTRIES][n % ENTRIES][63:32];
-      end
-    end
   end
+
+  assign fill_pick = fill_candidate & ~(fill_candidate - FILLS'(1));
 
   // No fill leaves while returns of fills issued before a core reset may still arrive.
   // A fill enters the port queue only while its second entry is free, so the pick
   // and the requested bits never wait for mem_req_ready.
-  assign request_load = !second_valid & !drain_active & (|fill_candidate);
+  assign request_load = picked_valid & !second_valid;
+  assign pick_load = (!picked_valid | request_load) & !drain_active & (|fill_candidate);
+
+  // The pick is registered and its key selected in the next cycle, so the pick
+  // and the 32:1 key select do not meet in one cycle on the way to the port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      picked_valid <= 1'b0;
+    end else if (pick_load) begin
+      picked_valid <= 1'b1;
+    end else if (request_load) begin
+      picked_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      picked <= fill_pick;
+    end
+  end
+
+  always_comb begin
+    fill_tag = '0;
+    fill_key = '0;
+    for (int n = 0; n < FILLS; n++) begin
+      if (picked[n]) begin
+        fill_tag = fill_tag | {1'b0, 5'(n)};
+        fill_key = fill_key | entry_result[n / ENTRIES][n % ENTRIES][63:32];
+      end
+    end
+  end
 
   assign request_out.reserved = '0;
   assign request_out.tag = fill_tag;
@@ -450,34 +474,88 @@ module qe_miss_handler
   logic [ENTRIES-1:0][3:0] fill_status;
   logic replay_right_write;
 
+  logic chosen_epoch;
+  logic chosen_format;
+  logic [WQ_BITS-1:0] chosen_wq;
+  logic [INDEX_BITS-1:0] chosen_index;
+  logic [PD_BITS-1:0] chosen_pd;
+  logic [7:0] chosen_opcode;
+  logic [2:0] chosen_count;
+  logic [31:0] chosen_immediate;
+  logic [ENTRIES-1:0] chosen_missed;
+  logic [ENTRIES-1:0][31:0] chosen_length;
+  logic [ENTRIES-1:0][63:0] chosen_result;
+  logic [ENTRIES-1:0][FILL_BITS-1:0] chosen_fill;
+
   always_comb begin
-    selected_epoch = 1'b0;
-    replay_format = 1'b0;
-    replay_wq = '0;
-    replay_index = '0;
-    replay_pd = '0;
-    replay_opcode = '0;
-    replay_count = '0;
-    replay_immediate = '0;
-    replay_missed = '0;
-    replay_length = '0;
-    replay_result = '0;
-    replay_fill = '0;
+    chosen_epoch = 1'b0;
+    chosen_format = 1'b0;
+    chosen_wq = '0;
+    chosen_index = '0;
+    chosen_pd = '0;
+    chosen_opcode = '0;
+    chosen_count = '0;
+    chosen_immediate = '0;
+    chosen_missed = '0;
+    chosen_length = '0;
+    chosen_result = '0;
+    chosen_fill = '0;
     for (int s = 0; s < MISS_SLOTS; s++) begin
       if (choice[s]) begin
-        selected_epoch = selected_epoch | entry_epoch[s];
-        replay_format = replay_format | entry_format[s];
-        replay_wq = replay_wq | miss_wq[s];
-        replay_index = replay_index | entry_index[s];
-        replay_pd = replay_pd | entry_pd[s];
-        replay_opcode = replay_opcode | entry_opcode[s];
-        replay_count = replay_count | entry_count[s];
-        replay_immediate = replay_immediate | entry_immediate[s];
-        replay_missed = replay_missed | entry_missed[s];
-        replay_length = replay_length | entry_length[s];
-        replay_result = replay_result | entry_result[s];
-        replay_fill = replay_fill | entry_fill[s];
+        chosen_epoch = chosen_epoch | entry_epoch[s];
+        chosen_format = chosen_format | entry_format[s];
+        chosen_wq = chosen_wq | miss_wq[s];
+        chosen_index = chosen_index | entry_index[s];
+        chosen_pd = chosen_pd | entry_pd[s];
+        chosen_opcode = chosen_opcode | entry_opcode[s];
+        chosen_count = chosen_count | entry_count[s];
+        chosen_immediate = chosen_immediate | entry_immediate[s];
+        chosen_missed = chosen_missed | entry_missed[s];
+        chosen_length = chosen_length | entry_length[s];
+        chosen_result = chosen_result | entry_result[s];
+        chosen_fill = chosen_fill | entry_fill[s];
       end
+    end
+  end
+
+  // CHOSEN ENTRY REGISTER
+  // The entry is copied out before the page add and the checks, so neither
+  // follows the 8:1 entry select in the same cycle.
+  logic selected_ready;
+  logic selected_load;
+  logic selected_clk;
+
+  assign selected_load = choice_valid & !selected_ready;
+
+  qe_clock_gate u_selected_gate (
+    .clk         (clk),
+    .enable      (selected_load),
+    .test_enable (test_enable),
+    .gated_clk   (selected_clk)
+  );
+
+  always_ff @(posedge selected_clk) begin
+    selected_epoch <= chosen_epoch;
+    replay_format <= chosen_format;
+    replay_wq <= chosen_wq;
+    replay_index <= chosen_index;
+    replay_pd <= chosen_pd;
+    replay_opcode <= chosen_opcode;
+    replay_count <= chosen_count;
+    replay_immediate <= chosen_immediate;
+    replay_missed <= chosen_missed;
+    replay_length <= chosen_length;
+    replay_result <= chosen_result;
+    replay_fill <= chosen_fill;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      selected_ready <= 1'b0;
+    end else if (replay_taken) begin
+      selected_ready <= 1'b0;
+    end else if (selected_load) begin
+      selected_ready <= 1'b1;
     end
   end
 
@@ -485,14 +563,14 @@ module qe_miss_handler
 
   // END OFFSETS AND PAGES OF THE CHOSEN ENTRY
   // Registered one cycle ahead of the checks, so the bounds compare and the
-  // address do not follow the entry mux and an add in one cycle.
+  // address do not follow an add in the same cycle.
   logic [ENTRIES-1:0][32:0] replay_end;
   logic [ENTRIES-1:0][PAGE_BITS-1:0] replay_page;
   logic end_ready;
   logic end_load;
   logic end_clk;
 
-  assign end_load = choice_valid & !end_ready;
+  assign end_load = selected_ready & !end_ready;
 
   qe_clock_gate u_end_gate (
     .clk         (clk),
@@ -572,11 +650,11 @@ module qe_miss_handler
 
   // REPLAY REGISTER
   // The checked request is registered before it is offered to the skid buffer,
-  // so the entry mux and the address add do not meet the skid write in one cycle.
+  // so the checks do not meet the skid write in one cycle.
   logic replay_load;
   logic replay_clk;
 
-  assign replay_load = choice_valid & end_ready & !replay_valid;
+  assign replay_load = end_ready & !replay_valid;
 
   qe_clock_gate u_replay_gate (
     .clk         (clk),
@@ -639,7 +717,7 @@ module qe_miss_handler
             behind[s] <= 1'b0;
           end
           for (int k = 0; k < ENTRIES; k++) begin
-            if (request_load & fill_pick[s * ENTRIES + k]) begin
+            if (pick_load & fill_pick[s * ENTRIES + k]) begin
               requested[s][k] <= 1'b1;
             end
             if (fill_write[s][k]) begin
