@@ -1,0 +1,171 @@
+# FLOW
+DESIGN := putian_qe
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_RTL ?= rtl/qe_pkg.sv $(filter-out rtl/qe_pkg.sv rtl/qe_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
+KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS := 8
+OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+FLOW_ENV := FLOW_OUT=$(FLOW_BUILD) FLOW_LIBS=$(FLOW_BUILD)/lib
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
+SCAN_DB := $(FLOW_BUILD)/scan/$(DESIGN).odb
+FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+PDN_DB := $(FLOW_BUILD)/pdn/$(DESIGN).odb
+GLOBAL_DB := $(FLOW_BUILD)/global_place/$(DESIGN).odb
+STITCH_DB := $(FLOW_BUILD)/stitch/$(DESIGN).odb
+PLACED_DB := $(FLOW_BUILD)/place/$(DESIGN).odb
+
+.PHONY: overlay synth scan floorplan pdn global-place stitch place floorplan-check floorplan-check-fault early flow-clean FORCE
+
+overlay: $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
+synth: $(SYNTH_NETLIST)
+scan: $(SCAN_DB)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+global-place: $(GLOBAL_DB)
+stitch: $(STITCH_DB)
+place: $(PLACED_DB)
+
+# CONTENT STAMPS
+# A stage's stamp holds a hash of its inputs' content and is rewritten only when that hash changes,
+# so a stage reruns for changed content and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
+endef
+
+# KIT LIBERTY
+# Yosys and ABC read the slow and fast views unpacked; the files stay in the build folder.
+KIT_LIBS := $(sort $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*))))
+KIT_LIBS := $(filter-out %_250407.lib.gz,$(KIT_LIBS))
+
+$(FLOW_BUILD)/lib/inputs.sha: FORCE
+	$(call stamp,$(KIT_LIBS),lib)
+
+$(FLOW_BUILD)/lib/unpacked: $(FLOW_BUILD)/lib/inputs.sha
+	@mkdir -p $(@D)/SS $(@D)/FF
+	for file in $(KIT_LIBS); do \
+	  case $$file in *_SS_*) corner=SS ;; *) corner=FF ;; esac; \
+	  name=$$(basename $$file .gz); \
+	  if [ "$${file%.gz}" != "$$file" ]; then zcat $$file > $(@D)/$$corner/$$name; else cp $$file $(@D)/$$corner/$$name; fi; \
+	done
+	cp $< $@
+
+# LONG-LIFE OVERLAY
+OVERLAY_INPUTS := scripts/overlay.py $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+$(FLOW_BUILD)/overlay/inputs.sha: FORCE
+	$(call stamp,$(OVERLAY_INPUTS),overlay)
+
+$(FLOW_BUILD)/overlay/putian_qe_overlay.tcl: $(FLOW_BUILD)/overlay/inputs.sha
+	python3 scripts/overlay.py --kit $(KIT) --flavours R L SL \
+	  --macros fakeram_256x128 fakeram_256x64 fakeregfile_128x64 --out $(@D)
+
+# SYNTHESIS
+SYNTH_INPUTS := $(FLOW_RTL) flow/synth.tcl flow/settings.tcl flow/qe_clock_gate.sv flow/abc.script $(FLOW_BUILD)/lib/unpacked
+
+$(FLOW_BUILD)/synth/inputs.sha: $(FLOW_BUILD)/lib/unpacked FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(FLOW_RTL))
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL)" \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@grep -A3 "Chip area" $(@D)/stat.txt | head -4
+
+# SCAN: FLOPS TO SCAN FLOPS
+SCAN_INPUTS := $(SYNTH_NETLIST) flow/scan_swap.tcl $(FLOW_COMMON)
+
+$(FLOW_BUILD)/scan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SCAN_INPUTS),scan)
+
+$(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/scan.log flow/scan_swap.tcl
+
+# FLOORPLAN, MACROS AND PINS
+FLOORPLAN_INPUTS := $(SCAN_DB) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.txt $(FLOW_COMMON)
+
+$(FLOW_BUILD)/floorplan/inputs.sha: $(SCAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),floorplan)
+
+$(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+
+# POWER GRID AND TAPS
+PDN_INPUTS := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON)
+
+$(FLOW_BUILD)/pdn/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(PDN_INPUTS),pdn)
+
+$(PDN_DB): $(FLOW_BUILD)/pdn/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
+
+# GLOBAL PLACEMENT
+GLOBAL_INPUTS := $(PDN_DB) flow/global_place.tcl $(FLOW_COMMON) constraints/$(DESIGN)_func.sdc \
+  $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
+
+$(FLOW_BUILD)/global_place/inputs.sha: $(PDN_DB) $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl FORCE
+	$(call stamp,$(GLOBAL_INPUTS),global_place)
+
+$(GLOBAL_DB): $(FLOW_BUILD)/global_place/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/global_place.log flow/global_place.tcl
+
+# SCAN: CHAINS BY LOCATION
+STITCH_INPUTS := $(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_COMMON)
+
+$(FLOW_BUILD)/stitch/inputs.sha: $(GLOBAL_DB) FORCE
+	$(call stamp,$(STITCH_INPUTS),stitch)
+
+$(STITCH_DB): $(FLOW_BUILD)/stitch/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/stitch.log flow/scan_stitch.tcl
+
+# REPAIR AND DETAILED PLACEMENT
+PLACE_INPUTS := $(STITCH_DB) flow/detail_place.tcl $(FLOW_COMMON) constraints/$(DESIGN)_func.sdc \
+  $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
+
+$(FLOW_BUILD)/place/inputs.sha: $(STITCH_DB) $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl FORCE
+	$(call stamp,$(PLACE_INPUTS),place)
+
+$(PLACED_DB): $(FLOW_BUILD)/place/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/place.log flow/detail_place.tcl
+	@cat $(@D)/summary.txt
+
+# FLOORPLAN AND SCAN CHECK
+FLOORPLAN_CHECK := $(OPENROAD) -python scripts/check_floorplan.py --settings flow/settings.tcl \
+  --pin-order flow/pin_order.txt --floorplan $(FLOORPLAN_DB)
+
+floorplan-check: $(PLACED_DB)
+	$(FLOORPLAN_CHECK) --placed $(PLACED_DB)
+
+# The faulty case must fail, and for each of the faults that it plants.
+floorplan-check-fault: $(PLACED_DB)
+	@mkdir -p $(FLOW_BUILD)/fault
+	FAULT_IN=$(PLACED_DB) FAULT_OUT=$(FLOW_BUILD)/fault/$(DESIGN).odb \
+	  $(OPENROAD) -log $(FLOW_BUILD)/fault/plant.log tests/cases/floorplan_faults.tcl
+	@if $(FLOORPLAN_CHECK) --placed $(FLOW_BUILD)/fault/$(DESIGN).odb > $(FLOW_BUILD)/fault/check.log 2>&1; then \
+	  cat $(FLOW_BUILD)/fault/check.log; echo "floorplan-check-fault: the faulty layout passed"; exit 1; fi
+	@for item in orientation pin_side chain_clock halo; do \
+	  grep -q "FAIL $$item" $(FLOW_BUILD)/fault/check.log || { cat $(FLOW_BUILD)/fault/check.log; \
+	    echo "floorplan-check-fault: no $$item failure"; exit 1; }; done
+	@grep FAIL $(FLOW_BUILD)/fault/check.log
+	@echo "floorplan-check-fault: failed as expected"
+
+# EARLY SIGN-OFF
+early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/scan $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn \
+	  $(FLOW_BUILD)/global_place $(FLOW_BUILD)/stitch $(FLOW_BUILD)/place $(FLOW_BUILD)/fault
+
+FORCE:
