@@ -58,7 +58,15 @@ Checks
   phase and address base x 4096 + slot x 32, and never into a full queue. An
   overflowed queue may lose its held completions, and its overflow must show
   in its context word and in event counter 15.
-* Fill requests carry zero reserved bits and distinct tags.
+* Fill requests carry zero reserved bits and distinct tags, and no tag is
+  requested again while its fill is outstanding.
+* Where a run knows what the cache holds, it counts the fill requests of every
+  key: exactly one for a key that is new or was cached before a core reset,
+  none for a key that is cached. The cache is placed as *putian-qe
+  specification* (section Memory keys and the cache) gives it, so one key in
+  each set of each bank never evicts another.
+* After a core reset, ``control`` and the endpoint and completion-queue
+  contexts that the run used read zero.
 * Hit latency counts from the edge that accepts a work request to the first
   edge at which ``tx_valid`` is high with it. Requests that a test marks as
   contention-free hits fail above 10 cycles.
@@ -156,7 +164,9 @@ Runs
        the index wraps) is kept full while consumer doorbells arrive every 2
        to 17 cycles against back-to-back releases, with two other queues
        taking every other completion, ``cq_ready`` random in the second half.
-     - R2, back-to-back completions, phase and index wrap
+       Then all 128 queues are configured and take 14 completions each,
+       posted in pairs of queues whose numbers differ in one bit.
+     - R2, back-to-back completions, phase and index wrap, every queue's list
      -
    * - ``overflow``
      - A 16-record queue is never consumed while 675 completions flow to
@@ -166,10 +176,11 @@ Runs
      -
    * - ``protocol``
      - Protection failures of every kind, requests with a wrong tag or with
-       no fetch outstanding, doorbells with an unknown offset or to a
-       disabled endpoint, send and receive doorbells to one endpoint on
-       consecutive cycles (then the context is read back), flits for other
-       nodes.
+       no fetch outstanding, a read-only and a write-only key in every entry
+       position against every opcode and a receive queue, doorbells with an
+       unknown offset or to a disabled endpoint, send and receive doorbells
+       to one endpoint on consecutive cycles (then the context is read back),
+       flits for other nodes.
      - S2, S6, status codes
      -
    * - ``core_reset``
@@ -178,7 +189,13 @@ Runs
        transport engine deliver them after the reset, holding their valids
        from the first cycle after it. A ring read during the reset must answer
        ``CORE_RESET``. A key changed after the reset must be used as changed.
-     - R5, R9, S1, C5, C6
+       Then one key in every set of every bank, all keys with one tag, in
+       four-entry requests, two a queue over twelve queues, so that eight
+       miss-buffer entries with four missed entries each are outstanding. Each
+       key must miss once and then hit. After a quiet core reset, control and
+       the contexts read zero, and the keys, registered again with new
+       translations, must each miss once and translate with the new data.
+     - R5, R9, S1, C5, C6, cache placement, the sweep
      -
    * - ``ring_reset``
      - Eight ring resets in mid-traffic and in mid-access, each followed by an
@@ -189,8 +206,12 @@ Runs
      - Resets of the minimum length (8 ``clk_ring`` cycles) of the core, of
        the ring and of both, started at every ``clk_core`` cycle of a
        register write, from states with traffic, each followed by an access
-       at once and a write and read back. Then traffic must still flow.
-     - C6, S1
+       at once and a write and read back. Then a core reset of three
+       ``clk_core`` edges, below the minimum, at every fourth cycle of a
+       register write: the write must not be carried out after the reset,
+       so the endpoint index reads 0 after the sweep. Then traffic must still
+       flow.
+     - C6, S1, a bridge request raised before a core reset
      - the drain time is not waited for between resets
    * - ``random``
      - Mixed traffic with random readies, fill latencies, completion gaps,
@@ -229,7 +250,8 @@ Results
 =======
 
 All runs were made on the RTL with Verilator 5.046. The twelve runs take about
-7 s together, ``test=resets`` 3.2 s of it.
+10 s together, ``test=resets`` 3.8 s of it, ``test=workload`` and
+``test=core_reset`` 1.0 s each.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +296,63 @@ queues stay full until the buffer is full. This is the specified outcome, and
 the model allows it only where the queue can be full as the block sees it, but
 it shows that fetch back-pressure can overflow a completion queue whose
 consumer keeps up.
+
+Mutants
+-------
+
+``signoff`` catches 26 of the 30 mutants drawn over all modules (bar 26) and
+17 of the 20 drawn in control logic (bar 14). Each survivor of the first
+draw was put by hand into a copy of the RTL and run against the bench. The
+checks added for them catch these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mutant
+     - caught by
+     - check
+   * - fill-request bit of miss slot 7, entry 3, stuck at 0
+     - ``test=core_reset``
+     - fill tag requested again while outstanding
+   * - one queue's push select compares with bit 3 of the queue inverted
+     - ``test=completion``
+     - every queue's records, or the watchdog
+   * - address bit 1 of bank 0's tag macro stuck at 0
+     - ``test=core_reset``
+     - translation of keys with one tag in every set
+   * - the bridge leaves its wait state without the sweep and a low request
+     - ``test=resets``
+     - short core reset in a register write
+   * - lane 0 always checks the local write right
+     - ``test=protocol``
+     - read-only and write-only keys in every entry position
+
+Four survivors show no difference at the ports that the specification
+defines:
+
+* ``qe_init_control`` line 31, bit 2 of the next ``init_index`` inverted. The
+  sweep then visits the 256 indices in another order (4, 1, 6, 3, 0, 5 and so
+  on), still in 256 cycles and still ending at 255, and ``init_index`` is used
+  only while ``init_active`` is high. If the reset value were changed as well,
+  the sweep would skip sets 1, 3, 4 and 6, which ``test=core_reset`` catches.
+* ``qe_registers`` line 222, ``cq_request_valid`` set by reset. The request
+  is taken when the ports open, for queue 0 with the data registers at 0, so
+  it writes the value that the sweep wrote, or reads into an idle operation.
+  Its response is ignored, and software cannot reach the queue first.
+* ``qe_fetch_table`` line 149, bit 3 of ``taken_left`` stuck at 0 on the way
+  to ``fetch_left``. A fetch of 8 loads a count of 0, the next count is 15
+  with bit 3 lost, which is 7, so the fetch still ends after 8 requests. Only
+  the assertion on ``fetch_left`` sees it, and mutants run without
+  assertions.
+* ``qe_work_path`` line 375, epoch 0 of the descriptor stage left out of the
+  invalidation's drain. A request stands in that stage alone for a cycle or
+  two, long after the invalidation's ring request was sent, and for a request
+  accepted after that request *putian-qe interface* (section Requests that
+  meet) leaves both the translation and the order against the response free.
+  Only a backlog of fill writes in the request's bank could hold an older
+  request there until the drain ends. No run builds that case, and the
+  mutant stays a survivor.
 
 Not covered: scan (``scan_en`` is held at 0), ``LANES`` other than 4 (the bench
 overrides no parameter), and the drain time between resets in

@@ -437,6 +437,22 @@
     end
     consumer_off[queue] = 0;
     wait_idle();
+
+    // every completion queue, posted in pairs whose numbers differ in one bit
+    consumer_batch = 0;
+    cq_ready_percent = 100;
+    for (int q = 0; q < CQ_COUNT; q++) begin
+      configure_cq(q, 4, 12'(q * 29));
+      last_progress = cycle;
+    end
+    for (int bit_number = 0; bit_number < CQ_BITS; bit_number++) begin
+      for (int q = 0; q < CQ_COUNT; q++) begin
+        if (q & (1 << bit_number)) continue;
+        synthetic_completion(128 + q, q);
+        synthetic_completion(128 + (q ^ (1 << bit_number)), q ^ (1 << bit_number));
+      end
+    end
+    wait_idle();
   endtask
 
   // A FULL QUEUE OVERFLOWS WHILE THE OTHERS FLOW
@@ -513,6 +529,35 @@
     end
     bogus_every = 0;
     wait_idle();
+
+    // a read-only and a write-only key in every entry position, against every
+    // opcode of a send queue and against a receive queue
+    begin
+      bit [31:0] limited[2];
+      limited[0] = make_key(0, 204, 5, 5);
+      limited[1] = make_key(1, 205, 6, 6);
+      model.keys.write(limited[0], key_entry(PD_MAIN, 32, 4'h1));
+      model.keys.write(limited[1], key_entry(PD_MAIN, 32, 4'h2));
+      foreach (limited[k]) model.keys.forget(limited[k]);
+      for (int position = 0; position < ENTRIES; position++) begin
+        foreach (limited[k]) begin
+          for (int opcode = 0; opcode < 4; opcode++) begin
+            bit [31:0] keys[$];
+            work_request_t request;
+            int wq;
+            wq = opcode == 3 ? receive_wq(1) : send_wq(1);
+            keys = '{pick_warm(0), pick_warm(1), pick_warm(2), pick_warm(3)};
+            keys[position] = limited[k];
+            request = request_with_keys(wq, keys);
+            request.header.opcode = opcode == 3 ? OPCODE_SEND : 8'(opcode);
+            void'(post(wq, request));
+          end
+        end
+        ring_work_doorbell(send_wq(1));
+        ring_work_doorbell(receive_wq(1));
+        wait_idle();
+      end
+    end
 
     // doorbells with a bad offset or to a disabled endpoint change nothing
     for (int i = 0; i < 8; i++) begin
@@ -610,6 +655,103 @@
       end
       wait_idle();
     end
+    test_set_keys_across_reset();
+  endtask
+
+  // EVERY SET OF EVERY BANK
+  // All keys share one tag, so a set address that reaches another set finds a
+  // matching tag there and reads the wrong data way.
+  bit [31:0] set_keys[4][256];
+
+  function automatic void register_set_keys(bit fresh);
+    logic [13:0] high;
+    logic [7:0] variant;
+    high = 14'($urandom());
+    variant = 8'($urandom());
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 256; set++) begin
+        if (fresh) set_keys[bank][set] = make_key(bank, set, int'(high), int'(variant));
+        model.keys.write(set_keys[bank][set], key_entry(PD_MAIN, 16 + $urandom_range(64), 4'hf));
+        model.keys.forget(set_keys[bank][set]);
+      end
+    end
+  endfunction
+
+  // Each key once, the four banks of one set in a request. Every queue takes
+  // two requests at a time, so the eight miss-buffer entries fill with four
+  // missed entries each and no gate is set.
+  task automatic request_set_keys(int fills_expected);
+    int list[$];
+    int fills_before[4][256];
+    foreach (set_keys[bank, set]) begin
+      fills_before[bank][set] = fill_requests.exists(set_keys[bank][set]) ? fill_requests[set_keys[bank][set]] : 0;
+    end
+    foreach (endpoints[e]) begin
+      list.push_back(send_wq(e));
+      list.push_back(receive_wq(e));
+    end
+    for (int set = 0; set < 256;) begin
+      for (int n = 0; n < 2 * list.size() && set < 256; n++) begin
+        bit [31:0] keys[$];
+        int wq;
+        wq = list[n % list.size()];
+        keys = '{set_keys[0][set], set_keys[1][set], set_keys[2][set], set_keys[3][set]};
+        void'(post(wq, request_with_keys(wq, keys)));
+        set++;
+      end
+      foreach (list[i]) ring_work_doorbell(list[i]);
+      wait_idle();
+    end
+    foreach (set_keys[bank, set]) begin
+      int count;
+      count = fill_requests.exists(set_keys[bank][set]) ? fill_requests[set_keys[bank][set]] : 0;
+      if (count - fills_before[bank][set] != fills_expected) begin
+        fail($sformatf("key %h of bank %0d set %0d: %0d fill requests, expected %0d", set_keys[bank][set], bank, set,
+                       count - fills_before[bank][set], fills_expected));
+      end
+    end
+  endtask
+
+  // After a core reset every context reads zero.
+  task automatic expect_cleared_contexts();
+    logic [31:0] word;
+    reg_read(REG_CONTROL, word);
+    if (word != 0) fail($sformatf("control reads %h after a core reset", word));
+    foreach (endpoints[e]) begin
+      endpoint_context_t value;
+      read_endpoint(endpoints[e], value);
+      if (value != 0) fail($sformatf("endpoint %0d context %h after a core reset", endpoints[e], value));
+    end
+    foreach (queues[q]) begin
+      logic [63:0] value;
+      read_cq(queues[q], value);
+      if (value != 0) fail($sformatf("cq %0d context %h after a core reset", queues[q], value));
+    end
+  endtask
+
+  task automatic test_set_keys_across_reset();
+    tx_ready_percent = 100;
+    cq_ready_percent = 100;
+    mem_latency_min = 20;
+    mem_latency_max = 80;
+    host_latency_min = 8;
+    host_latency_max = 16;
+    register_set_keys(1);
+
+    // every key misses once, then hits
+    request_set_keys(1);
+    request_set_keys(0);
+
+    // a quiet core reset clears the cache and both context tables
+    apply_core_reset(ring_period * 8.0);
+    wait_sweep();
+    expect_cleared_contexts();
+
+    // keys registered again with new translations miss once and use them
+    register_set_keys(0);
+    set_up(6, 3, 6, 6, 6);
+    wait_drain();
+    request_set_keys(1);
   endtask
 
   // RING RESET IN MID-TRAFFIC AND MID-ACCESS
@@ -721,6 +863,34 @@
         if (data != scratch) begin
           fail($sformatf("endpoint index reads %h after a reset at offset %0d, %h written", data, offset, scratch));
         end
+      end
+    end
+
+    // A core reset of three clk_core edges, shorter than the minimum, in each
+    // part of a register write. A write raised before the reset is never
+    // carried out after it, so the index keeps its reset value.
+    for (int offset = 0; offset <= latency; offset += 4) begin
+      background_done = 0;
+      fork
+        begin
+          logic [1:0] ignored_status;
+          logic [31:0] ignored_data;
+          bit ignored_answered;
+          bit ignored_lost;
+          ring_access(1, REG_ENDPOINT_INDEX, 32'(offset + 1), ignored_status, ignored_data, ignored_answered,
+                      ignored_lost);
+          background_done = 1;
+        end
+      join_none
+      while (ring_in_valid !== 1'b1) @(ring_tick);
+      wait_cycles(offset);
+      #(core_period * 0.5);
+      apply_core_reset(core_period * 2.6);
+      while (!background_done) @(ring_tick);
+      wait_sweep();
+      reg_read(REG_ENDPOINT_INDEX, data);
+      if (data != 0) begin
+        fail($sformatf("endpoint index reads %h after a short core reset at offset %0d of its write", data, offset));
       end
     end
 
