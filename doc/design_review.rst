@@ -13,8 +13,10 @@ that shows the fix. A row stays open until every run it names exists and
 passes. The model runs pass (*Protocol models*, section Results), and the model
 check changed the fixes of C1 and C4. Rows marked closed have every named
 testbench run passing in sign-off's bench check on the RTL of commit
-``4611716`` (all twelve runs). Rows that name a clock-tree, hold, IR or
-four-state run stay open until that run exists and passes.
+``4611716`` (all twelve runs). R10 is closed by the floorplan of run P4 and
+the floorplan check, which passes on it and fails on its planted faults. Rows
+that name a clock-tree, hold, IR or four-state run stay open until that run
+exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +145,7 @@ four-state run stay open until that run exists and passes.
        and south edges, and every gap beside a macro closed or at least 14 um.
      - first floorplan run and the floorplan check (keep-outs, orientation,
        pin sides)
-     - open
+     - closed
    * - S1
      - A ready driven by a flop with a synchronous reset stays high until the
        first edge after reset assertion, and that edge loses a transfer.

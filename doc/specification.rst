@@ -790,6 +790,15 @@ With the west and east edges of length 1.5 w, w is the square root of
 (west and east). The first synthesis replaces the cell estimate, and the
 outline is fixed at RTL freeze.
 
+The first synthesis gave 121,803 cells, and after scan insertion the standard
+cells cover 18,441 um2 (run P4). With the macros that is 29,115 um2, and at
+52% a core of 55,990 um2, so w is the square root of 55,990 / 1.5, 193.2 um.
+The flow rounds to rows and tracks and places a core of 193.2 um by 289.7 um
+(52.01% at the floorplan). The bands keep their 86 um for the macros, so the
+corridor between them grows from about 60 um to about 118 um (289.7 um less two
+bands of 86 um). The outline is
+not frozen yet.
+
 Pins
 ----
 

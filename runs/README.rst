@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run of the flow that decided something, failed ones too. Placement runs
+are timed at SS with the long-life overlay, ideal clocks and placement
+parasitics. Routing, DRC and clock trees have not been run yet, so those
+columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit (RTL)
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - core (um)
+     - record
+   * - P1
+     - ``20b2763``
+     - placement
+     - -440.3
+     - -370.0
+     - 17.5
+     - not run
+     - not run
+     - 133,020
+     - 192.0 x 288.1
+     - *Run P1: first placement of the full block*
+   * - P2
+     - ``b90b8aa``
+     - placement
+     - -154.6
+     - -96.6
+     - 15.2
+     - not run
+     - not run
+     - 130,938
+     - 191.9 x 287.8
+     - *Runs P2 and P3: placement after the list and port fixes*
+   * - P3
+     - ``4611716``
+     - placement
+     - -66.0
+     - -11.4
+     - 17.0
+     - not run
+     - not run
+     - 133,591
+     - 192.0 x 287.8
+     - *Runs P2 and P3: placement after the list and port fixes*
+   * - P4
+     - ``d300928``
+     - placement
+     - -169.1
+     - -128.4
+     - 18.5
+     - not run
+     - not run
+     - 136,450
+     - 193.2 x 289.7
+     - *Run P4: placement of the RTL with the cross-die paths cut*
+
+The function runs (signoff lock, design, bench, coverage and mutants) are in
+*Function checks* below.
+
+Function checks
+---------------
+
+``signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants``
+on a clean clone of commit ``d300928``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  coverage     3 of 3 items passed, 62 s
+    PASS  mutants      5 of 5 items passed, 298 s
+    figures: bench_wr_per_kcycle=1000 bench_cpl_per_kcycle=1000 bench_hit_latency=8
+
+On commit ``9579dee`` the same run caught 21 of 30 drawn mutants (bar 26).
+The survivors showed that no run predicted cache fills exactly, posted to
+queues that differ in one bit, or cached a key in every set before a core
+reset. Commit ``d300928`` added those checks (*putian-qe verification*,
+section Mutants).

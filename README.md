@@ -1,0 +1,113 @@
+# putian-qe
+
+putian-qe is the user-level queue engine of one 400GbE port of a SmartNIC. It
+takes doorbells and fetched work requests from the host interface on its west
+edge, checks and translates every scatter-gather entry against a four-bank
+memory-key cache, and hands translated requests to the transport engine on its
+east edge. Completions come back from the transport engine and are released in
+posting order into 128 shared completion queues, as records sent west. Fills
+of the key cache go to the context memory on the north edge, and configuration
+arrives over the chip's register ring on the south edge.
+
+The block is closed flat in ASAP7 at 800 MHz (1250 ps) with the long-life
+overlay (aging derates, 100 ps data and 60 ps clock transition, clock trunks on
+M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
+
+![placed layout](runs/layout.png)
+
+The picture is the placed block of run P4 (see runs/): macros as outlined
+boxes, standard cells in red, power straps on top.
+
+## Targets and results
+
+Figures name the commit and the run that produced them. Runs are listed in
+runs/README.rst. Placement figures are at SS (0.63 V, 100 C) with the overlay,
+ideal clocks and placement parasitics; nothing has been routed yet.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -169.1 ps, TNS -128.4 ns after placement (within 5% of the period is the aim at this stage: not met) | P4, d300928 |
+| hold at SS and FF, 10 ps uncertainty | no violation | not run (no clock tree yet) | open |
+| work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload`, d300928 |
+| completions per 1000 cycles | at least 950 | 1000 | bench `test=workload`, d300928 |
+| hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload`, d300928 |
+| four random keys per request (reported) | none | 487 to 491 per 1000 cycles | bench `test=workload`, d300928 |
+| doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload`, d300928 |
+| outline | 1.5:1, west and east long, 52% start | core 193.21 x 289.71 um, 52.01% at floorplan, 55.74% placed | P4, d300928 |
+| cells | about 50,000 (plan estimate) | 121,803 after synthesis (27,816 scan flops in 16 chains), 136,450 after placement | P4, d300928 |
+| SRAM macros | 12 | 12 | P4 |
+| SLVT share | at most 32% of cells | 0% after placement | P4 |
+| core skew | 80 ps | not run (no clock tree yet) | open |
+| clock trunks on M6 and M7 | every trunk net | not run (no clock tree yet) | open |
+| static IR drop | 3% per rail | not run | open |
+| line and branch coverage | 90% | passed | signoff coverage, d300928 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, d300928 |
+
+## Status
+
+The block is not signed off. The RTL, the testbench, the protocol models and
+the flow through placement are complete at full size; the clock tree, routing,
+the hand-off views and a whole `signoff run` are the next steps.
+
+- **Function.** All twelve testbench runs pass on the RTL, and signoff's
+  lock, design, bench, coverage and mutant checks pass (commit d300928). The
+  protocol models pass (`make model`, see doc/protocol_models.rst).
+- **Size.** Synthesis gives 121,803 cells with 25,910 flip-flops, against the
+  plan's 50,000. The plan under-counted its own storage: the miss buffer holds
+  eight whole work requests with their fill data (about 8,000 flip-flops), the
+  skid buffer eight translated requests (about 3,200), and the completion merge
+  keeps per-queue heads, tails, consumer indices and next pointers in flops
+  (about 7,000). The corrected estimate is 122,000 cells before scan and 134,000
+  after placement. `LANES` stays 4: two lanes would halve the rate of
+  four-entry requests (500 per 1000 cycles, below the locked 950) and would save
+  about 2,500 cells in the lookup (a unit synthesis of qe_lookup gave 4,765
+  cells at two lanes against 7,216 at four), under 3% of the block.
+- **Timing.** Placement at SS came from -440 ps (P1) to -155 ps (P2) and
+  -66 ps (P3) by RTL changes at the causes the path reports showed. P4, the
+  placement of the current RTL, is at -169 ps: 1,134 of its 1,165 failing
+  endpoints start at the consumer update of the completion merge, whose full
+  check, cancel and list restore still sit in one cycle. The fix is described
+  in runs/P4_placement.rst. The placed design is therefore not yet within 5%
+  of the period.
+- **Four-state simulation.** Icarus 13 cannot read the work-path RTL (it
+  rejects non-constant indexing of packed struct arrays in port expressions),
+  so `make fourstate` fails. `make fourstate-elaborated` simulates the design
+  as Yosys elaborates it (read_slang and proc) and passes: no control output
+  is unknown after reset. That is the elaborated form, not the RTL text.
+- **Open items** are listed in doc/design_review.rst (rows still open) and
+  doc/verification.rst (what the bench does not cover).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| model/ | reference model of the port behaviour (used by the testbench) and the SRAM models |
+| tb/ | self-checking top-level testbench |
+| models/ | protocol models (Murphi, checked with rumur) |
+| constraints/ | SDC by mode (`func`, `shift`) |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the pin order |
+| scripts/ | overlay generator and the project's own checks |
+| signoff/ | sign-off configuration, locked limits and the list of open items |
+| doc/ | specification, interface, integration notes, design review, verification plan, protocol models |
+| runs/ | table of runs, run records, layout picture and report excerpts |
+| tests/ | test inputs that the project writes itself |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts
+under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database |
+| `make place` | synthesis, scan insertion, floorplan, power grid and placement |
+| `make model` | the protocol models (outside CI) |
+| `make fourstate`, `make fourstate-elaborated` | the four-state Icarus simulation, on the RTL text and on the elaborated design |
+
+Every stage keeps its database under `build/flow/STAGE/` and reruns only when
+the content of its inputs changes.
