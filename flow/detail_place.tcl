@@ -18,6 +18,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 
+# SETUP REPAIR
+# Sizing, buffering and LVT swaps for what placement leaves; SLVT stays barred until the clock tree.
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_utilization 70
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

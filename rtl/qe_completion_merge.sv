@@ -395,10 +395,14 @@ module qe_completion_merge
   // needs no forwarding, because a blocked queue has no release in flight.
   logic r3_ring_write;
   cq_context_t check_context;
-  logic [INDEX_BITS-1:0] check_consumer;
+  logic [INDEX_BITS-1:0] used_stored;
+  logic [INDEX_BITS-1:0] used_update;
+  logic [INDEX_BITS-1:0] used_written;
+  logic full_stored;
+  logic full_update;
+  logic full_written;
   logic [INDEX_BITS-1:0] queue_mask;
   logic [INDEX_BITS-1:0] space_mask;
-  logic [INDEX_BITS-1:0] queue_used;
   logic [INDEX_BITS-1:0] producer_slot;
   logic queue_full;
   logic release_check;
@@ -410,15 +414,6 @@ module qe_completion_merge
 
   assign check_context = (r3_write && r2_same_queue) ? r3_context : r2_context;
 
-  always_comb begin
-    if (update_valid && update_cq == r2_cq) begin
-      check_consumer = update_index;
-    end else if (r3_ring_write && r2_same_queue) begin
-      check_consumer = r3_context.producer;
-    end else begin
-      check_consumer = r2_consumer;
-    end
-  end
 
   // A queue holds at most 2048 records at once, so a full queue differs from an empty one.
   always_comb begin
@@ -428,8 +423,24 @@ module qe_completion_merge
     end
   end
 
-  assign queue_used = check_context.producer - check_consumer;
-  assign queue_full = (queue_used & ~space_mask) != '0;
+  // The three candidate consumer indices are checked side by side and the result is
+  // selected last, so the compare of the update's queue runs beside the subtraction.
+  assign used_stored = check_context.producer - r2_consumer;
+  assign used_update = check_context.producer - update_index;
+  assign used_written = check_context.producer - r3_context.producer;
+  assign full_stored = (used_stored & ~space_mask) != '0;
+  assign full_update = (used_update & ~space_mask) != '0;
+  assign full_written = (used_written & ~space_mask) != '0;
+
+  always_comb begin
+    if (update_valid && update_cq == r2_cq) begin
+      queue_full = full_update;
+    end else if (r3_ring_write && r2_same_queue) begin
+      queue_full = full_written;
+    end else begin
+      queue_full = full_stored;
+    end
+  end
   assign producer_slot = check_context.producer & queue_mask;
 
   assign release_check = r2_valid && !r2_ring;
