@@ -64,6 +64,17 @@ columns are empty.
      - 136,450
      - 193.2 x 289.7
      - *Run P4: placement of the RTL with the cross-die paths cut*
+   * - P5
+     - ``af40dfe``
+     - placement
+     - -3.7
+     - -0.025
+     - 18.5
+     - not run
+     - not run
+     - 134,518
+     - 193.4 x 290.0
+     - *Run P5: placement with the full check in parallel and setup repair*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.
@@ -72,7 +83,7 @@ Function checks
 ---------------
 
 ``signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants``
-on a clean clone of commit ``d300928``::
+on a clean clone of commit ``d300928`` (the same checks pass on ``af40dfe``)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s

@@ -15,7 +15,7 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![placed layout](runs/layout.png)
 
-The picture is the placed block of run P4 (see runs/): macros as outlined
+The picture is the placed block of run P5 (see runs/): macros as outlined
 boxes, standard cells in red, power straps on top.
 
 ## Targets and results
@@ -26,22 +26,22 @@ ideal clocks and placement parasitics; nothing has been routed yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -169.1 ps, TNS -128.4 ns after placement (within 5% of the period is the aim at this stage: not met) | P4, d300928 |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -3.7 ps, TNS -24.7 ps after placement and setup repair, no clock tree yet (within 5% of the period, the aim at this stage) | P5, af40dfe |
 | hold at SS and FF, 10 ps uncertainty | no violation | not run (no clock tree yet) | open |
-| work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload`, d300928 |
-| completions per 1000 cycles | at least 950 | 1000 | bench `test=workload`, d300928 |
-| hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload`, d300928 |
-| four random keys per request (reported) | none | 487 to 491 per 1000 cycles | bench `test=workload`, d300928 |
-| doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload`, d300928 |
-| outline | 1.5:1, west and east long, 52% start | core 193.21 x 289.71 um, 52.01% at floorplan, 55.74% placed | P4, d300928 |
-| cells | about 50,000 (plan estimate) | 121,803 after synthesis (27,816 scan flops in 16 chains), 136,450 after placement | P4, d300928 |
-| SRAM macros | 12 | 12 | P4 |
-| SLVT share | at most 32% of cells | 0% after placement | P4 |
+| work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload`, af40dfe |
+| completions per 1000 cycles | at least 950 | 1000 | bench `test=workload`, af40dfe |
+| hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload`, af40dfe |
+| four random keys per request (reported) | none | 481 per 1000 cycles | bench `test=workload`, af40dfe |
+| doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload`, af40dfe |
+| outline | 1.5:1, west and east long, 52% start | core 193.37 x 289.98 um, 52% at floorplan, 55.19% placed | P5, af40dfe |
+| cells | about 50,000 (plan estimate) | 121,803 after synthesis (27,816 scan flops in 16 chains), 134,518 after placement | P5, af40dfe |
+| SRAM macros | 12 | 12 | P5 |
+| SLVT share | at most 32% of cells | 0% after placement | P5 |
 | core skew | 80 ps | not run (no clock tree yet) | open |
 | clock trunks on M6 and M7 | every trunk net | not run (no clock tree yet) | open |
 | static IR drop | 3% per rail | not run | open |
-| line and branch coverage | 90% | passed | signoff coverage, d300928 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, d300928 |
+| line and branch coverage | 90% | passed | signoff coverage, af40dfe |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, af40dfe |
 
 ## Status
 
@@ -50,7 +50,7 @@ the flow through placement are complete at full size; the clock tree, routing,
 the hand-off views and a whole `signoff run` are the next steps.
 
 - **Function.** All twelve testbench runs pass on the RTL, and signoff's
-  lock, design, bench, coverage and mutant checks pass (commit d300928). The
+  lock, design, bench, coverage and mutant checks pass (commit af40dfe). The
   protocol models pass (`make model`, see doc/protocol_models.rst).
 - **Size.** Synthesis gives 121,803 cells with 25,910 flip-flops, against the
   plan's 50,000. The plan under-counted its own storage: the miss buffer holds
@@ -62,13 +62,12 @@ the hand-off views and a whole `signoff run` are the next steps.
   four-entry requests (500 per 1000 cycles, below the locked 950) and would save
   about 2,500 cells in the lookup (a unit synthesis of qe_lookup gave 4,765
   cells at two lanes against 7,216 at four), under 3% of the block.
-- **Timing.** Placement at SS came from -440 ps (P1) to -155 ps (P2) and
-  -66 ps (P3) by RTL changes at the causes the path reports showed. P4, the
-  placement of the current RTL, is at -169 ps: 1,134 of its 1,165 failing
-  endpoints start at the consumer update of the completion merge, whose full
-  check, cancel and list restore still sit in one cycle. The fix is described
-  in runs/P4_placement.rst. The placed design is therefore not yet within 5%
-  of the period.
+- **Timing.** Placement at SS came from -440 ps (P1) to -155 ps (P2), -66 ps
+  (P3) and -169 ps (P4) by RTL changes at the causes the path reports showed;
+  P4 left the completion merge's consumer update in front of its full check.
+  With the full check done in parallel and setup repair at placement, P5 is at
+  -3.7 ps (TNS -24.7 ps), within 5% of the period. Hold, skew and the clock
+  layers wait for the clock tree.
 - **Four-state simulation.** Icarus 13 cannot read the work-path RTL (it
   rejects non-constant indexing of packed struct arrays in port expressions),
   so `make fourstate` fails. `make fourstate-elaborated` simulates the design
