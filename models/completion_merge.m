@@ -60,7 +60,7 @@ var
   lossy: array [Queue] of boolean;
   cpl_ready: boolean;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 function records(q: Queue; c: Number): Number;
 begin
   return (producer[q] - c + WRAP) % WRAP;

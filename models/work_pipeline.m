@@ -63,7 +63,7 @@ var
   east_next: array [Queue] of Index;
   replay_wait: 0..REPLAY_WAIT;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 function distance(a: Index; b: Index): Index;
 begin
   return (a - b + INDICES) % INDICES;

@@ -94,7 +94,7 @@ var
   ring_key: Key;
   invalidations: 0..INVALIDATIONS;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 -- Queue 0 posts keys 0, 1, 0 and queue 1 posts keys 1, 0.
 function key_of(q: Queue; i: Index): Key;
 begin

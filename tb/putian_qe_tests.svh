@@ -1,4 +1,4 @@
-  // HELPERS OF THE TESTS
+  // TASKS OF THE TESTS
   bit background_done;
   logic [INDEX_BITS-1:0] synthetic_index[int];
 
