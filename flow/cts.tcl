@@ -6,6 +6,7 @@ read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
 source $build/overlay/clock_trunk.tcl
 source flow/clock_nets.tcl
+source flow/hold_mend.tcl
 set block [ord::get_db_block]
 set out $build/cts
 set_flow_dont_use
@@ -28,12 +29,14 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 # TREES
-# Clock wires are estimated on M5, between the trunk layers and the leaf layers. LVT buffers, the flops' flavour.
+# Clock wires are estimated on M5, between the trunk layers and the leaf layers. The tree cells are SLVT: on the
+# placed database of run P5 the tree alone had 115.8 ps of skew at SS and at most 436 ps of latency, against
+# 143.5 and 510 with LVT cells (record C7). They are about 4,200 cells, well inside the SLVT share.
 # Dummy loads are left out: an inverter hung on a leaf net would make it a trunk net by the layer rule.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -balance_levels \
@@ -55,7 +58,7 @@ foreach item $macro_clock_pins {
     error "cts: no leaf driver of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   set input_net [lindex $driver 1]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_driver_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] macro_clock_driver_$index]
   set net [odb::dbNet_create $block macro_clock_leaf_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
@@ -71,7 +74,7 @@ detailed_placement
 # TRUNK AND LEAF NETS
 # A net that drives both tree cells and sinks is split: its sinks move behind a new buffer, so that every trunk
 # net drives only buffers, inverters and clock gates, and every leaf net only register and macro clock pins.
-split_mixed_clock_nets BUFx8_ASAP7_75t_L
+split_mixed_clock_nets BUFx8_ASAP7_75t_SL
 set trunks [mark_clock_trunks clock_trunk]
 puts "cts: [llength $trunks] trunk nets get the rule clock_trunk"
 
@@ -93,6 +96,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
 # shift path in two needs a hold buffer at the fast corner, so the buffer budget is set above the default.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 78
+# On the old tree database this left 1,050 endpoints under the margin and the mend added 1,096 delay cells
+# in three rounds: hold then +20.9 ps at SS and +5.6 ps at FF, setup unchanged (record C7).
+mend_hold 10 4 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -placement}
 
 detailed_placement
 optimize_mirroring

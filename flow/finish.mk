@@ -1,5 +1,5 @@
 # FINISH AND HAND-OFF VIEWS
-FINISH_IN ?= $(FLOW_BUILD)/route/$(DESIGN).odb
+FINISH_IN ?= $(FLOW_BUILD)/eco/$(DESIGN).odb
 FINAL := $(FLOW_BUILD)/final
 VIEWS := $(FLOW_BUILD)/views
 FINAL_DB := $(FINAL)/$(DESIGN).odb

@@ -18,8 +18,9 @@ PLACED_DB := $(FLOW_BUILD)/place/$(DESIGN).odb
 CTS_DB := $(FLOW_BUILD)/cts/$(DESIGN).odb
 GLOBAL_ROUTE_DB := $(FLOW_BUILD)/global_route/$(DESIGN).odb
 ROUTED_DB := $(FLOW_BUILD)/route/$(DESIGN).odb
+ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).odb
 
-.PHONY: overlay synth scan floorplan pdn global-place stitch place cts global-route route floorplan-check floorplan-check-fault early flow-clean FORCE
+.PHONY: overlay synth scan floorplan pdn global-place stitch place cts global-route route eco floorplan-check floorplan-check-fault early flow-clean FORCE
 
 overlay: $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
 synth: $(SYNTH_NETLIST)
@@ -32,6 +33,7 @@ place: $(PLACED_DB)
 cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTED_DB)
+eco: $(ECO_DB)
 
 # CONTENT STAMPS
 # A stage's stamp holds a hash of its inputs' content and is rewritten only when that hash changes,
@@ -147,7 +149,7 @@ $(PLACED_DB): $(FLOW_BUILD)/place/inputs.sha
 	@cat $(@D)/summary.txt
 
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
-LATE_COMMON := flow/settings.tcl flow/load_corners.tcl flow/clock_nets.tcl
+LATE_COMMON := flow/settings.tcl flow/load_corners.tcl flow/clock_nets.tcl flow/hold_mend.tcl
 CTS_INPUTS := $(PLACED_DB) flow/cts.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(FLOW_BUILD)/overlay/clock_trunk.tcl
 
@@ -180,6 +182,18 @@ $(FLOW_BUILD)/route/inputs.sha: $(GLOBAL_ROUTE_DB) FORCE
 $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
+
+# ECO ON THE ROUTED DATABASE
+ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+  $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
+
+$(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE
+	$(call stamp,$(ECO_INPUTS),eco)
+
+$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	@cat $(@D)/summary.txt
 
 # FLOORPLAN AND SCAN CHECK
 FLOORPLAN_CHECK := $(OPENROAD) -python scripts/check_floorplan.py --settings flow/settings.tcl \

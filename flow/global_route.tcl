@@ -3,6 +3,7 @@ source flow/load_corners.tcl
 read_db $build/cts/$design.odb
 set_parasitics
 source flow/clock_nets.tcl
+source flow/hold_mend.tcl
 set_flow_dont_use
 set block [ord::get_db_block]
 set out $build/global_route
@@ -60,7 +61,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 78
 # Hold was repaired after the tree on placement parasitics. On global-route parasitics the same repair
-# made no progress in 25 minutes on 1,008 endpoints, so it is not run here.
+# made no progress in 25 minutes on 1,008 endpoints, so only the mend runs here, on what is left.
+unset_dont_use [get_lib_cells */HB*]
+mend_hold 10 3 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -global_routing}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt

@@ -145,6 +145,28 @@ on the global-route database of G4, is *Run S1: the first whole sign-off run*.
      - 160,322
      - 193.4 x 290.0
      - *Runs G1 to G4 and R1 to R3*
+   * - C7
+     - ``9803aef`` (``5018456``)
+     - clock tree (SLVT cells) and repair with the hold mend
+     - -0.2
+     - -0.0002
+     - +5.1
+     - not run
+     - not run
+     - 158,964
+     - 193.4 x 290.0
+     - *Runs C7 and G5*
+   * - G5
+     - ``9803aef`` (``5018456``)
+     - global route and repair with the hold mend
+     - -1.5
+     - -0.0015
+     - +9.4
+     - 0 (layers)
+     - not run
+     - 159,719
+     - 193.4 x 290.0
+     - *Runs C7 and G5*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.
