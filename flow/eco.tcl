@@ -14,6 +14,45 @@ set block [ord::get_db_block]
 set out $build/eco
 file mkdir $out
 
+# NET NAMES
+source flow/net_names.tcl
+set renamed [rename_colliding_nets]
+
+# CLOCK PORT PINS
+# A clock port's net is a trunk net with the double-width rule, and its wire met the narrower pin in a shape
+# that is not a rectangle (Rect Only on M7 at both clock pins, run R4). Each such pin is widened to the
+# rule's width on its layer, centred where it was, and its net is routed again.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set rule [[$net getNonDefaultRule] getLayerRule $layer]
+      if {$rule eq "NULL"} continue
+      set width [$rule getWidth]
+      set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lassign $coords x0 y0 x1 y1
+      if {[$layer getDirection] eq "VERTICAL"} {
+        if {$x1 - $x0 >= $width} continue
+        set middle [expr {($x0 + $x1) / 2}]
+        set x0 [expr {$middle - $width / 2}]
+        set x1 [expr {$x0 + $width}]
+      } else {
+        if {$y1 - $y0 >= $width} continue
+        set middle [expr {($y0 + $y1) / 2}]
+        set y0 [expr {$middle - $width / 2}]
+        set y1 [expr {$y0 + $width}]
+      }
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+      dict set port_nets [$net getName] $net
+      puts "eco: pin [$bterm getName] on [$layer getName] widened to [expr {$width / double([$block getDbUnitsPerMicron])}] um"
+    }
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -56,15 +95,22 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
+# Setup first: cells are resized (no buffers, clones or pin swaps), so every net keeps its extracted wires.
+# Then one round of the hold mend on the extracted figures. There is no global route in this session to
+# estimate the new nets from, so the mend does not iterate; the timing after the reroute is read again below.
+# The setup reserve is 100 ps here: an HB4xp67 adds well under that at SS, and the figures are extracted.
 remove_fillers
 global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*]
-set added [mend_hold 10 2 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -global_routing}]
 set setup_ends [llength [find_timing_paths -path_delay max -scene slow -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 0]]
 if {$setup_ends > 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
+  report_checks -path_delay max -scene slow -digits 1 -fields {cap slew fanout} > $out/setup_before.txt
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+    -max_utilization 80
 }
+unset_dont_use [get_lib_cells */HB*]
+report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 > $out/hold_before.txt
+set added [mend_hold 10 1 HB4xp67_ASAP7_75t_L 100 {}]
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master stay where they are routed.
@@ -84,7 +130,7 @@ foreach inst $locked {
 }
 
 # WIRES OF THE TOUCHED NETS
-set touched {}
+set touched $port_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq \
@@ -105,6 +151,8 @@ puts "eco: $added delay cells, $setup_ends setup endpoints under zero before the
   [dict size $touched] nets to route again"
 lappend summary "eco_delay_cells $added" "eco_setup_endpoints $setup_ends" "eco_nets_rerouted [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+incr renamed [rename_colliding_nets]
+lappend summary "eco_nets_renamed $renamed"
 
 # ROUTE
 if {[dict size $touched] > 0} {

@@ -31,7 +31,7 @@ sdc: $(SDC_VIEWS)
 views: gds lef liberty netlist spef sdc
 
 # FILL, FINAL DATABASE, NETLISTS AND DEF
-FINISH_INPUTS := $(FINISH_IN) flow/finish.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(FINISH_IN) flow/finish.tcl flow/net_names.tcl $(FLOW_COMMON)
 
 $(FINAL)/inputs.sha: $(FINISH_IN) $(FLOW_BUILD)/lib/unpacked FORCE
 	$(call stamp,$(FINISH_INPUTS),finish)

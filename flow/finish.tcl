@@ -1,5 +1,9 @@
 source flow/load.tcl
 read_db $::env(FINISH_IN)
+
+# A net that shares its name with an instance would read as that instance's pin in the SPEF.
+source flow/net_names.tcl
+rename_colliding_nets
 set out $build/final
 
 # FILL

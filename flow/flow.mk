@@ -184,7 +184,7 @@ $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/net_names.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE

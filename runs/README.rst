@@ -5,10 +5,14 @@ Every run of the flow that decided something, failed ones too. Placement runs
 are timed at SS with the long-life overlay, ideal clocks and placement
 parasitics. Clock-tree and global-route runs are timed with propagated clocks,
 setup at SS and hold at FF, on placement and global-route parasitics. No run
-has finished detailed routing, so the DRC column is empty. Runs C1 to C6 are
+before R4 finished detailed routing. Runs C1 to C6 are
 in *Runs C1 to C6: the first clock trees*, runs G1 to G4 with R1 to R3 in
-*Runs G1 to G4 and R1 to R3: the first routes*. The first whole sign-off run,
-on the global-route database of G4, is *Run S1: the first whole sign-off run*.
+*Runs G1 to G4 and R1 to R3: the first routes*, runs C7 and G5 in *Runs C7
+and G5: SLVT tree cells and the hold mend*. The first whole sign-off run,
+on the global-route database of G4, is *Run S1: the first whole sign-off run*; the first complete
+route is *Run R4: the first complete detailed route, and the ECO stage*, and
+the first whole sign-off run on it *Run S2: the first whole sign-off run on a
+routed layout*.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +171,17 @@ on the global-route database of G4, is *Run S1: the first whole sign-off run*.
      - 159,719
      - 193.4 x 290.0
      - *Runs C7 and G5*
+   * - R4
+     - ``6c7d839`` (``5018456``)
+     - detailed route, complete; finish, GDS and views
+     - -19.1 (extracted, S2)
+     - -0.019 (extracted, S2)
+     - -6.1 (extracted, S2)
+     - 0 (layers)
+     - 6 router markers; 1,542 deck markers in 120 of 600 windows
+     - 159,719
+     - 193.4 x 290.0
+     - *Run R4* and *Run S2*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

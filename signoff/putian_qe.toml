@@ -5,11 +5,12 @@ patience = 4
 # The database is the final one; an earlier stage can be judged with -D stage=NAME.
 [vars]
 stage = "final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/putian_qe.v"
-odb = "build/flow/$stage/putian_qe.odb"
-gds = "build/flow/final/putian_qe.gds"
+synth = "$flow/synth/putian_qe.v"
+odb = "$flow/$stage/putian_qe.odb"
+gds = "$flow/final/putian_qe.gds"
 
 # MACROS
 [[macro]]

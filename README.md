@@ -15,45 +15,54 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![placed layout](runs/layout.png)
 
-The picture is the block after clock-tree synthesis and global routing (run
-G4, see runs/): macros as outlined boxes, standard cells in red, power straps
-on top.
+The picture is the routed and filled block (run R4, see runs/): macros as
+outlined boxes, routing and power straps on top.
 
 ## Targets and results
 
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
-propagated clocks and global-route parasitics. Detailed routing has not
-completed, so nothing here is extracted from a routed layout.
+propagated clocks and the parasitics that signoff extracts from the routed
+layout of run R4 (whole sign-off run S2), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -1.4 ps, TNS -1.4 ps after global route and repair | G4 |
-| hold at SS and FF, 10 ps uncertainty | no violation | WNS -85.1 ps at SS, -56.3 ps at FF (TNS -1.8 ns at FF), scan shift paths | G4 |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -19.1 ps on one endpoint (func); shift +5,047 ps | S2, not met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +15.8 ps; FF -6.1 ps on 25 endpoints (func and shift) | S2, not met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
 | four random keys per request (reported) | none | 481 per 1000 cycles | bench `test=workload` |
 | doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload` |
-| outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.73% after global route | G4 |
-| cells | about 50,000 (plan estimate) | 121,803 after synthesis, 134,518 placed, 159,839 after the tree and repair | G4 |
-| SRAM macros | 12 | 12 | G4 |
-| SLVT share | at most 32% of cells | 0.32% (514 cells) | `make slvt-check`, G4 |
-| core skew | 80 ps | 154.7 ps at SS, 100.6 ps at FF (`make skew-check`, placement parasitics) | G4, not met |
-| clock trunks on M6 and M7 | every trunk net | not measured: no detailed route | open |
-| static IR drop | 3% per rail | not measured: no routed database | open |
+| outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.72% routed | S2 |
+| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 159,719 routed | S2 |
+| SRAM macros | 12 | 12 | S2 |
+| SLVT share | at most 32% of cells | 2.91% (4,650 cells, clock tree cells SLVT) | G5 (flow report) |
+| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics) | G5, not met |
+| clock-pin slew | 60 ps | 93.2 ps at TT on 48 of 27,820 pins | S2, not met |
+| clock trunks on M6 and M7 | every trunk net | routed (M6 52,113 um, M7 24,778 um of wire); the clock-layer report was not run on R4 | open |
+| static IR drop | 3% per rail | 1.81% (12.7 mV) | S2 |
+| power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S2 |
+| DRC | no class beyond a stock block's | 6 router markers (Rect Only at the clock pins); 1,542 deck markers on double-width trunk wires | S2, not met |
 | line and branch coverage | 90% | passed | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
 ## Status
 
-The block is not signed off. The flow runs at full size from RTL through
-clock-tree synthesis and global routing. Detailed routing stops in its first
-iteration with 23 nets that it cannot route at the pin edges of three north
-bank macros (runs R2 and R3, DRT-0255), so there is no GDS and no extracted timing. The
-first whole `signoff run` (run S1) read the global-route database: 14 checks
-pass, among them gatesim, equiv, rtl, structure, crossings, placement and
-macros, and every failure is listed in signoff/pending with its cause.
+The block is not signed off. The flow runs at full size from RTL to a routed,
+filled layout with a GDS and every hand-off view (run R4). The first whole
+`signoff run` on it (run S2, both modes, every corner) passes 24 checks,
+among them gatesim, equiv, rtl, grid, power, ir, corners, parasitics, sdc,
+constrained, exceptions, lvs (metal traced to the cells' pins; the kit has no
+LVS deck) and record. Five checks stay open, each in signoff/pending with its
+figure: routing and drc (the clock trunks' double-width rule, 0.064 um, is
+not a width that M6 and M7 allow, and its wire does not meet the clock pins
+as a rectangle), slack (-19.1 ps setup on one endpoint, -6.1 ps hold at FF on
+25), clocks (clock-pin slew) and electrical (slew at the hold mend's delay
+cells). The ECO stage (flow/eco.tcl), which widens the clock pins and mends
+the setup and hold endpoints on the routed database, has not yet finished a
+run, so S2 reads the finish of the routed database itself
+(`make views FINISH_IN=build/flow/route/putian_qe.odb`).
 
 - **Function.** All twelve testbench runs pass on the RTL, and signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
@@ -69,14 +78,15 @@ macros, and every failure is listed in signoff/pending with its cause.
   (about 7,000). `LANES` stays 4: two lanes would halve the rate of
   four-entry requests (500 per 1000 cycles, below the locked 950) and would save
   about 2,500 cells, under 3% of the block.
-- **Clock tree.** The tree builder's H-tree with balanced levels, a subtree
+- **Clock tree.** The tree builder's H-tree of SLVT cells, a subtree
   under each clock gate and a leaf driver of its own for each macro clock pin.
   The plan's own trunk with one gate per leaf cluster was tried and given up
   (runs C2 and C3). Skew misses the 80 ps target, mostly through the derates on
   the clock path that free and gated registers do not share.
-- **Timing.** Setup is within 1.4 ps of the period after global route. Hold
-  misses remain on scan shift paths between groups of registers whose clocks
-  differ by up to 150 ps at SS, which hold repair did not fix.
+- **Timing.** After hold repair a mend puts a delay cell in front of each
+  endpoint still short (record C7), which cleared the scan shift misses. On
+  the routed layout one setup endpoint misses by 19.1 ps at SS and 25 hold
+  endpoints by up to 6.1 ps at FF (S2).
 - **Four-state simulation.** Icarus 13 cannot read the work-path RTL (it
   rejects non-constant indexing of packed struct arrays in port expressions),
   so `make fourstate` fails. `make fourstate-elaborated` simulates the design
@@ -118,7 +128,7 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make global-route`, `make route` | the flow through placement, the clock trees, global and detailed routing |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | the flow through placement, the clock trees, global and detailed routing, and the ECO on the routed database |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew, SLVT share, the scan shift simulation through all 16 chains and the four-state simulation |
 | `make signoff` | the whole level from a clean checkout to GDS, the own checks and `signoff run` in every mode and corner (outside CI) |
