@@ -85,5 +85,8 @@ assigned tracks for every net of the block, not only the 812, and the whole
 run had to reach sign-off in the time left. The sign-off run S2 therefore
 reads the finish of the routed database of R4 itself, with the net names
 fixed in the finish stage; its figures include the six Rect Only markers and
-the FF hold misses above. A second ECO run (E2) was started beside S2 and
-was still in its detailed routing when these records were written.
+the FF hold misses above. A second ECO run (E2) was started beside S2. It renamed 1,179 nets, widened
+both clock pins, resized five cells and added 402 delay cells, and its
+detailed routing passed 10% of the first iteration with no violation in 1.5
+minutes; then the process ended with ``Killed`` while S2 ran beside it (the
+router alone held 18 GB). It has not been run again.
