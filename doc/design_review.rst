@@ -17,7 +17,8 @@ testbench run passing in sign-off's bench check on the RTL of commit
 the floorplan check, which passes on it and fails on its planted faults. Rows
 that name a clock-tree, hold, IR or four-state run stay open until that run
 exists and passes. S7 is closed by the timing of run G4, which has no path
-from an input to an output. R5, R6, S4 and S5 are still open, each for the
+from an input to an output, and S5 by the static drop of sign-off run S2.
+R5, R6 and S4 are still open, each for the
 reason in its row.
 
 .. list-table::
@@ -104,9 +105,9 @@ reason in its row.
        and M7 budget.
      - clock-layer report of every flow run from the clock tree on, seen to
        fail once on a bad input. ``make clock-layers`` and its planted faults
-       exist and fail as they should; the report has not read a routed
-       database, because detailed routing stops (run R2). The tree as built
-       differs from this fix (runs C1 to C6).
+       exist and fail as they should; the first routed database (run R4)
+       exists, and the report has not yet been run on it. The tree as built
+       differs from this fix (runs C1 to C7).
      - open
    * - R7
      - Four entries of one key fall in one bank and set. A bank that reads once
@@ -184,9 +185,11 @@ reason in its row.
      - low
      - Hold buffers in the channels beside the macro pins, counted in the cell
        budget.
-     - first clock tree and hold repair run. Runs C6 and G4 exist, and hold
-       still misses at FF (-56.3 ps, mostly scan shift paths), so the macro
-       inputs are not yet shown clean.
+     - first clock tree and hold repair run. After the hold mend, hold is
+       met at both corners in runs C7 and G5. On the routed layout (sign-off
+       run S2) hold at FF misses by up to 6.1 ps on 25 endpoints, the worst
+       from the ``cpl_data`` inputs; the worst paths that the report lists
+       end on registers, but not every macro input has been read as clean.
      - open
    * - S5
      - Sparse M5 straps leave the bank channels and regfiles unfed and can use
@@ -194,8 +197,9 @@ reason in its row.
      - low
      - M5 straps over every macro column and in every channel, with pitches
        from the IR analysis.
-     - first IR run. Not run: it needs the routed database.
-     - open
+     - first IR run: sign-off run S2 on the routed layout, static drop
+       1.81% (12.7 mV) fed over the M9 pin shapes, against 3%.
+     - closed
    * - S6
      - With no sequence on ``wr_tag``, out-of-order fetch returns of one queue
        would break posting order.
