@@ -62,7 +62,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+# Slews and loads are repaired once, with a 20% slew margin, ahead of setup repair and the hold mend: on
+# the routed layout of run R4 the extracted slews reached 237 ps on nets that this stage had read under
+# 100 (run S2). A second slew repair after the mend (run G7) put 1,024 buffers into 563 nets and took setup
+# from 0 to -22.3 ps and FF hold to -17.8 ps, so the mend comes last.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_design.rpt
@@ -73,10 +77,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 78
 # made no progress in 25 minutes on 1,008 endpoints, so only the mend runs here, on what is left.
 unset_dont_use [get_lib_cells */HB*]
 mend_hold 10 3 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -global_routing}
-# Slews once more after setup repair and the mend, with a wider margin: on the routed layout of run R4 the
-# extracted slews reached 237 ps on nets that this stage had read under 100 (run S2).
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt

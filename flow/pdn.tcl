@@ -30,7 +30,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Stacked vias from M5 to M8 cross M6 and M7, whose cuts need 78 nm of pitch; M8 to M9 cuts need 114 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack's rows are capped at eight: uncapped, the M6 pad of every stack ran 1.536 um across M6's
+# direction against the deck's 0.64 um (M6.W.2, with V7.M7.EN.1 beside it: run S3); capped, none did.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -38,7 +40,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 check_power_grid -net VDD
