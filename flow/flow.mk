@@ -215,6 +215,21 @@ floorplan-check-fault: $(PLACED_DB)
 	@grep FAIL $(FLOW_BUILD)/fault/check.log
 	@echo "floorplan-check-fault: failed as expected"
 
+# TRIAL: CLOCK GATES AT THE LEAVES (runs C9 and C10; not part of the flow)
+# The tree stage with every clock gate cut into leaf clusters (flow/gate_clusters.tcl), in two sessions, from
+# the placed database into build/flow/trial_cts_gates_GATE_UP. GATE_UP=0 hangs each gate on its stand-in's leaf
+# net, GATE_UP=1 beside the stand-in's leaf driver. Then, for the core skew:
+#   make skew-check CHECK_DB=build/flow/trial_cts_gates_0/putian_qe.odb CHECKS_BUILD=build/flow/trial_cts_gates_0/checks
+GATE_UP ?= 0
+.PHONY: trial-cts-gates
+trial-cts-gates: $(PLACED_DB) $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
+	@mkdir -p $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)
+	$(FLOW_ENV) GATE_UP=$(GATE_UP) $(OPENROAD) -log $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)/tree.log \
+	  flow/trial_cts_gates_tree.tcl
+	$(FLOW_ENV) GATE_UP=$(GATE_UP) $(OPENROAD) -log $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)/repair.log \
+	  flow/trial_cts_gates_repair.tcl
+	@cat $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)/summary.txt
+
 # EARLY SIGN-OFF
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
