@@ -29,7 +29,8 @@ read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # EXTRACTED PARASITICS
-# The kit's rules hold one process corner; the same parasitics serve both scenes.
+# The kit's rules hold one process corner; the same parasitics serve both scenes. In this session the wires are
+# extracted only after the database is written.
 proc extract_wires {spef} {
   global kit
   file delete -force $spef
@@ -43,7 +44,14 @@ proc extract_wires {spef} {
     read_spef -corner $scene $spef
   }
 }
-extract_wires $out/before.spef
+# The routed wires are extracted in a session of their own (flow/eco_extract.tcl): extraction in this session
+# would change them under the detailed router.
+if {![file exists $out/before.spef]} {
+  error "eco: no parasitics of the routed database ($out/before.spef)"
+}
+foreach scene {slow fast} {
+  read_spef -corner $scene $out/before.spef
+}
 
 proc eco_figures {tag} {
   set figures {}
@@ -130,6 +138,16 @@ incr renamed [rename_colliding_nets]
 lappend summary "eco_nets_renamed $renamed"
 
 # ROUTE
+# The detailed router keeps every net that still has its wires (they are its initial routing) and routes the
+# nets without: the touched nets and the new ones. Their number is printed first, so that a router pass over
+# far more nets shows at once.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  incr unrouted
+}
+puts "eco: $unrouted nets without wires before the detailed router"
+lappend summary "eco_nets_unrouted $unrouted"
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $out/drc.rpt -verbose 1
 }

@@ -184,7 +184,7 @@ $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/net_names.tcl flow/hold_scenes.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/hold_scenes.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE
@@ -192,6 +192,7 @@ $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE
 
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
 	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/eco_extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 	@cat $(@D)/summary.txt
 
