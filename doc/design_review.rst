@@ -107,10 +107,12 @@ R6 and S4 are still open, each for the reason in its row.
        and M7 budget.
      - clock-layer report of every flow run from the clock tree on, seen to
        fail once on a bad input. ``make clock-layers`` and its planted faults
-       exist and fail as they should. On the routed database of run R5 the
-       report fails: 9.6% of the trunk wire (3,229 um on 584 of 1,112 trunk
-       nets) runs on M2 to M5 beyond the pins. The tree as built differs
-       from this fix (runs C1 to C8).
+       exist and fail as they should. On the routed database of run R6 the
+       report fails: 12.9% of the trunk wire (4,353 um on 598 of 1,112 trunk
+       nets) runs on M2 to M5 beyond the pins (9.6% in R5). The tree as built
+       differs from this fix (runs C1 to C8); one gate per leaf cluster was
+       tried on the tree builder's tree in runs C9 and C10 and is not in the
+       flow.
      - open
    * - R7
      - Four entries of one key fall in one bank and set. A bank that reads once
@@ -189,11 +191,11 @@ R6 and S4 are still open, each for the reason in its row.
      - Hold buffers in the channels beside the macro pins, counted in the cell
        budget.
      - first clock tree and hold repair run. After the hold mend, hold is
-       met at both corners in runs C7 and G5. On the routed layout of R5
-       (sign-off run S3) hold at FF misses by up to 17.3 ps on 38 endpoints,
-       the worst a scan input in the lanes; the worst paths that the report
-       lists end on registers, but not every macro input has been read as
-       clean.
+       met at both corners in runs C7 and G5. On the routed layout of R6
+       (sign-off run S4) hold at FF misses by up to 6.2 ps on 30 endpoints
+       (17.3 ps on 38 in S3), the worst from the port ``cpl_data[14]``; the
+       worst paths that the report lists end on registers, but not every
+       macro input has been read as clean.
      - open
    * - S5
      - Sparse M5 straps leave the bank channels and regfiles unfed and can use

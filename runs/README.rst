@@ -14,7 +14,10 @@ route is *Run R4: the first complete detailed route, and the ECO stage*, and
 the first whole sign-off run on it *Run S2: the first whole sign-off run on a
 routed layout*. Runs C8, G6 and G7 are in *Runs C8, G6 and G7: the trunk rule
 from the width table, and the wide leaf nets*, and the second complete route
-with its ECO attempt and sign-off run in *Runs R5, E3 and S3*.
+with its ECO attempt and sign-off run in *Runs R5, E3 and S3*. The third
+complete route, from a rebuilt flow, with the ECO runs E4 and E5, sign-off
+run S4 and the tree trials C9 and C10, is in *Runs G8, R6, E4, E5 and S4,
+and tree trials C9 and C10*.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +231,61 @@ with its ECO attempt and sign-off run in *Runs R5, E3 and S3*.
      - 161,280
      - 193.4 x 290.0
      - *Runs R5, E3 and S3*
+   * - C9
+     - ``fc91c16`` (``5018456``)
+     - clock trees with the gates in leaf clusters (trial, not in the flow)
+     - -9.6
+     - -0.011
+     - +6.0
+     - not run
+     - not run
+     - 152,150
+     - 193.4 x 290.0
+     - *Runs G8, R6, E4, E5 and S4, and tree trials C9 and C10*
+   * - C10
+     - ``fc91c16`` (``5018456``)
+     - clock trees with the gates beside the leaf drivers (trial)
+     - -20.7
+     - -0.131
+     - -40.0
+     - not run
+     - not run
+     - 156,646
+     - 193.4 x 290.0
+     - *Runs G8, R6, E4, E5 and S4, and tree trials C9 and C10*
+   * - G8
+     - ``23c8646`` (``5018456``)
+     - global route, one slew repair at 20%
+     - -1.8
+     - -0.003
+     - -0.7
+     - 0 (layers)
+     - not run
+     - 161,318
+     - 193.4 x 290.0
+     - *Runs G8, R6, E4, E5 and S4, and tree trials C9 and C10*
+   * - R6
+     - ``23c8646`` (``5018456``)
+     - detailed route, complete; finish, GDS and views
+     - -15.9 (extracted, S4)
+     - -0.046 (extracted, S4)
+     - -6.2 (extracted, S4)
+     - 0 (layers)
+     - 0 router markers; drc passes (S4)
+     - 161,318
+     - 193.4 x 290.0
+     - *Runs G8, R6, E4, E5 and S4, and tree trials C9 and C10*
+   * - E5
+     - ``5925bee`` (``5018456``)
+     - ECO on R6: 577 delay cells, 1,203 nets routed again (not used)
+     - -56.6 (extracted)
+     - -0.963 (extracted)
+     - -9.7 (extracted)
+     - not run
+     - 0 router markers
+     - 161,914
+     - 193.4 x 290.0
+     - *Runs G8, R6, E4, E5 and S4, and tree trials C9 and C10*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

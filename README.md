@@ -23,45 +23,46 @@ outlined boxes, routing and power straps on top.
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
 propagated clocks and the parasitics that signoff extracts from the routed
-layout of run R5 (whole sign-off run S3), unless the row names another run.
+layout of run R6 (whole sign-off run S4), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -29.4 ps on 69 endpoints, TNS -0.389 ns (func); TT +213.9, FF +309.4; shift SS +5,004 ps | S3, not met |
-| hold at SS and FF, 10 ps uncertainty | no violation | SS +7.6 ps, TT +4.0; FF -17.3 ps on 38 endpoints (func and shift) | S3, not met |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -15.9 ps on 3 endpoints, TNS -0.046 ns (func); TT +220.7, FF +310.1; shift SS +5,027 ps | S4, not met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +14.8 ps, TT +17.4; FF -6.2 ps on 30 endpoints (func and shift) | S4, not met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
 | four random keys per request (reported) | none | 481 per 1000 cycles | bench `test=workload` |
 | doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload` |
-| outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.98% routed | S3 |
-| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,280 routed | S3 |
-| SRAM macros | 12 | 12 | S3 |
-| SLVT share | at most 32% of cells | 2.89% (4,654 of 161,280 cells, clock tree cells SLVT; `make slvt-check`) | G7 |
-| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics); signoff's clock_skew figure 81.8 ps | G7 and S3, not met |
-| clock-pin slew | 60 ps | 30.3 ps at TT, no pin over | S3 |
-| clock trunks on M6 and M7 | every trunk net | 86% of the 33,747 um of trunk wire on M6 and M7; 3,229 um (9.6%) on M2 to M5 beyond the pins, on 584 of 1,112 trunk nets (`make clock-layers`) | R5, not met |
-| static IR drop | 3% per rail | 1.81% on VSS (12.7 mV), 1.55% on VDD | S3 |
-| power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S3 |
-| DRC | no class beyond a stock block's | no router marker; 171 deck markers in 120 of 600 windows (M6.W.2 145, V7.M7.EN.1 26), all at the power grid's M5 to M8 via stacks | S3, not met |
+| outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.99% routed | S4 |
+| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,318 routed | S4 |
+| SRAM macros | 12 | 12 | S4 |
+| SLVT share | at most 32% of cells | 2.96% (4,767 of 161,318 cells, clock tree cells SLVT; `make slvt-check`) | R6 |
+| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics); signoff's clock_skew figure 83.0 ps; trial with the gates in leaf clusters 123.4/176.2 SS, 81.4/119.1 FF | R6, S4 and C9, not met |
+| clock-pin slew | 60 ps | 35.6 ps at TT, no pin over | S4 |
+| clock trunks on M6 and M7 | every trunk net | 83% of the 33,771 um of trunk wire on M6 and M7; 4,353 um (12.9%) on M2 to M5 beyond the pins, on 598 of 1,112 trunk nets (`make clock-layers`) | R6, not met |
+| static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD | S4 |
+| power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S4 |
+| DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S4 |
 | line and branch coverage | 90% | passed | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
 ## Status
 
 The block is not signed off. The flow runs at full size from RTL to a routed,
-filled layout with a GDS and every hand-off view (run R5, no router marker).
-The whole `signoff run` on it (run S3, both modes, every corner) passes 25
-checks, among them routing, clocks (clock-pin slew 30.3 ps), gatesim, equiv,
-rtl, grid, power, ir, corners, parasitics, sdc, constrained, exceptions and
-lvs (metal traced to the cells' pins; the kit has no LVS deck). Three stay
-open, each in signoff/pending with its figure: drc (171 markers at the power
-grid's stacked vias from M5 to M8), slack (-29.4 ps setup at SS on 69
-endpoints, -17.3 ps hold at FF on 38) and electrical (8 pins over 100 ps at
-SS). The ECO stage (flow/eco.tcl), which repairs slews, resizes for setup and
-mends hold on the extracted wires, has not yet finished a run (run E3), so S3
-reads the finish of the routed database itself
-(`make views FINISH_IN=build/flow/route/putian_qe.odb`).
+filled layout with a GDS and every hand-off view (run R6, no router marker).
+The whole `signoff run` on it (run S4, both modes, every corner) passes 25
+checks, drc among them now (no judged deck marker, once the power grid's M5
+to M8 via rows were capped at eight), and routing, clocks (clock-pin slew
+35.6 ps), gatesim, equiv, rtl, grid, power, ir, corners, parasitics, sdc,
+constrained, exceptions and lvs (metal traced to the cells' pins; the kit has
+no LVS deck). Two stay open, each in signoff/pending with its figure: slack
+(-15.9 ps setup at SS on 3 endpoints, -6.2 ps hold at FF on 30) and
+electrical (206 pins over 100 ps at SS, nearly all the loads of one net that
+the global-route stage's setup repair left behind one buffer). The ECO stage
+(flow/eco.tcl) now routes only the nets it touches (run E5), but its timing
+came out worse than the route's, so S4 reads the finish of the routed
+database itself (`make views FINISH_IN=build/flow/route/putian_qe.odb`).
 
 - **Function.** All twelve testbench runs pass on the RTL, and signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
@@ -80,20 +81,22 @@ reads the finish of the routed database itself
 - **Clock tree.** The tree builder's H-tree of SLVT cells, a subtree
   under each clock gate and a leaf driver of its own for each macro clock pin.
   The plan's own trunk with one gate per leaf cluster was tried and given up
-  (runs C2 and C3). Skew misses the 80 ps target, mostly through the derates on
-  the clock path that free and gated registers do not share. Trunk nets carry
+  (runs C2 and C3), and one gate per leaf cluster on the tree builder's tree
+  was tried again (`make trial-cts-gates`, runs C9 and C10; not in the flow).
+  Skew misses the 80 ps target, mostly through the derates on the clock path
+  that free and gated registers do not share. Trunk nets carry
   double spacing at the single width of M6 and M7, whose width table has no
   0.064 um (record G6). Leaf drivers left far from their sinks are moved
   among them before global routing (record G7).
 - **Timing.** After hold repair a mend puts a delay cell in front of each
-  endpoint still short (record C7), which cleared the scan shift misses. On
-  the routed layout of R5, 69 setup endpoints miss by up to 29.4 ps at SS and
-  38 hold endpoints by up to 17.3 ps at FF (S3), after a second slew repair in
-  the global-route stage put 1,024 buffers behind the setup repair and the
-  mend (record G7).
+  endpoint still short (record C7), which cleared the scan shift misses. The
+  global-route stage repairs slews once, at a 20% margin, ahead of setup
+  repair and the mend (record G8; a second repair after the mend had cost
+  22 ps of setup in G7). On the routed layout of R6, 3 setup endpoints miss
+  by up to 15.9 ps at SS and 30 hold endpoints by up to 6.2 ps at FF (S4).
 - **Four-state simulation.** `make fourstate-netlist` simulates the final
   netlist in Icarus (scan shift cell models, macro models) through power-up,
-  a core reset and a ring reset, and passes on the netlist of R5: no control
+  a core reset and a ring reset, and passes on the netlists of R5 and R6: no control
   output is unknown after the reset table's edges. Its planted fault (the
   reset taken off `control.enable`) fails as it should. Icarus 13 cannot read
   the work-path RTL text (it rejects non-constant indexing of packed struct
@@ -136,10 +139,11 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | the flow through placement, the clock trees, global and detailed routing, and the ECO on the routed database |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | the flow through placement, the clock trees, global and detailed routing, and the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl) |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew, SLVT share, the scan shift simulation through all 16 chains and the four-state simulation |
 | `make signoff` | the whole level from a clean checkout to GDS, the own checks and `signoff run` in every mode and corner (outside CI) |
+| `make trial-cts-gates GATE_UP=0` | a trial of the clock-tree stage with every clock gate cut into leaf clusters (flow/gate_clusters.tcl), into `build/flow/trial_cts_gates_0`; not part of the flow |
 | `make model` | the protocol models (outside CI) |
 | `make fourstate`, `make fourstate-elaborated`, `make fourstate-netlist`, `make fourstate-netlist-fault` | the four-state Icarus simulation, on the RTL text, on the elaborated design and on the final netlist, and the netlist run's planted fault |
 
