@@ -11,11 +11,10 @@ The whole flow rebuilt from synthesis (RTL ``5018456``, flow commit
   setup repair and the hold mend; the second slew repair after the mend
   (run G7) is gone.
 
-Synthesis, scan, floorplan and placement gave the same netlist and the same
-placed figures as before (setup -4.3 ps, TNS -24.1 ps, hold +18.5 ps at
-placement), and the clock-tree stage the same figures as C8 (setup -20.9 ps,
-hold +12.8 ps SS and +5.1 ps FF, 158,982 cells): the grid change lies above
-the cells.
+Placement read setup -4.3 ps, TNS -24.1 ps and hold +18.5 ps (134,522
+cells), and the clock-tree stage gave the same figures as C8 (setup
+-20.9 ps, hold +12.8 ps SS and +5.1 ps FF, 158,982 cells): the grid change
+lies above the cells.
 
 Global route G8
 ---------------
