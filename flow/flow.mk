@@ -162,7 +162,7 @@ $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha
 	@cat $(@D)/summary.txt
 
 # GLOBAL ROUTE
-GLOBAL_ROUTE_INPUTS := $(CTS_DB) flow/global_route.tcl flow/hold_scenes.tcl flow/leaf_split.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+GLOBAL_ROUTE_INPUTS := $(CTS_DB) flow/global_route.tcl flow/hold_scenes.tcl flow/leaf_split.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
 
 $(FLOW_BUILD)/global_route/inputs.sha: $(CTS_DB) FORCE
@@ -184,7 +184,7 @@ $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/hold_scenes.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/hold_scenes.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE

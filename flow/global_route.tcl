@@ -4,6 +4,7 @@ read_db $build/cts/$design.odb
 set_parasitics
 source flow/clock_nets.tcl
 source flow/hold_mend.tcl
+source flow/hold_drive.tcl
 source flow/hold_scenes.tcl
 source flow/leaf_split.tcl
 set_flow_dont_use
@@ -71,12 +72,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_design.rpt
 
+# Setup is repaired to a 15 ps margin: the routed and extracted layout of run S4 read the worst setup path
+# 14 ps below this stage's figure (run G8). Buffer removal is left out, since no slew repair follows: in run
+# G8 it removed 29 buffers and left one net of 47 loads at 249 ps of slew, the 206 slew misses of run S4.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 78
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 78 -skip_buffer_removal
+puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load\
+  misses after setup repair"
 # Hold was repaired after the tree on placement parasitics. On global-route parasitics the same repair
 # made no progress in 25 minutes on 1,008 endpoints, so only the mend runs here, on what is left.
 unset_dont_use [get_lib_cells */HB*]
-mend_hold 10 3 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -global_routing}
+# Pins with 50 to 150 ps of setup slack take a BUFx2 in place of the delay cell.
+mend_hold 10 3 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -global_routing} {BUFx2_ASAP7_75t_R 50}
+# Delay cells whose edge is slow at their load (macro address pins, run S4) get a BUFx2 in front of it.
+buffer_slow_delay_cells 90 BUFx2_ASAP7_75t_R 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair_timing.rpt
