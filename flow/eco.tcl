@@ -9,6 +9,7 @@ read_db $build/route/$design.odb
 set_parasitics
 source flow/clock_nets.tcl
 source flow/hold_mend.tcl
+source flow/hold_drive.tcl
 source flow/hold_scenes.tcl
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -73,17 +74,107 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# UPSIZING FOR SLEWS AND LOADS
+# Pins over their slew or load limit, read from the report's violator lines (a line that names no pin stops the
+# stage). Each driver of such a pin takes the next larger equivalent cell of its family and Vt, so that its net
+# keeps its extracted wires; no buffer is added. In run E5, repair_design put BUFx2 and BUFx3 wire buffers on
+# critical nets here, which this session could not time (they had no wires), and setup fell from -15.9 to
+# -56.6 ps after the reroute.
+proc electrical_violators {file} {
+  set pins {}
+  set chan [open $file]
+  foreach line [split [read $chan] \n] {
+    if {![string match *(VIOLATED)* $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $name] ne ""} continue
+      close $chan
+      error "eco: no pin or port '$name' in the electrical report line '$line'"
+    }
+    dict set pins $name $pin
+  }
+  close $chan
+  return [dict values $pins]
+}
+
+proc larger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p][0-9a-z]*_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set width [[$db findMaster $master] getWidth]
+  set own [lindex [get_lib_cells */$master] 0]
+  set best ""
+  set best_width 0
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {$barred || ![sta::equiv_cells $own $cell]} continue
+    set other [$db findMaster $name]
+    if {$other eq "NULL"} continue
+    set w [$other getWidth]
+    if {$w > $width && ($best eq "" || $w < $best_width)} {
+      set best $name
+      set best_width $w
+    }
+  }
+  return $best
+}
+
+proc upsize_drivers {out rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $out/electrical_round$round.txt
+    set pins [electrical_violators $out/electrical_round$round.txt]
+    set drivers {}
+    foreach pin $pins {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set resized 0
+    set largest 0
+    set masters {}
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      set cell [larger_cell $master]
+      if {$cell eq ""} {
+        incr largest
+        dict incr masters $master
+        continue
+      }
+      replace_cell $inst $cell
+      incr resized
+    }
+    puts "eco: upsizing round $round, [llength $pins] pins over a limit, [dict size $drivers] drivers,\
+      $resized resized, $largest without a larger cell ($masters)"
+    incr total $resized
+    if {$resized == 0} break
+  }
+  return $total
+}
+
 # EDITS
 # Slews first, then setup: cells are resized (no buffers, clones or pin swaps), so every net keeps its
-# extracted wires. Then one round of the hold mend on the extracted figures. There is no global route in this session to
-# estimate the new nets from, so the mend does not iterate; the timing after the reroute is read again below.
-# The setup reserve is 100 ps here: an HB4xp67 adds well under that at SS, and the figures are extracted.
+# extracted wires. Then the hold mend on the extracted figures. There is no global route in this session to
+# estimate the new nets from, so the mend runs two rounds on the delay cells' own pins; the timing after the
+# reroute is read again below. The setup reserve is 100 ps for the HB4xp67, which adds well under that at SS,
+# and 50 ps for a BUFx2 (flow/hold_mend.tcl).
 remove_fillers
+# The placement check also readies the detailed placer, which places each inserted cell; without it,
+# insert_buffer at a macro's pin stops the session (signal 8 in the placer's macro test).
+check_placement
 global_route -start_incremental
 # Slews and loads first, on the extracted wires: the global-route stage judged them on estimates, which read
-# 237 ps pins under 100 (run S2). Buffers that this inserts speed some paths up, so hold is mended after it.
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
-repair_design -slew_margin 0 -cap_margin 0 -max_utilization 80
+# 237 ps pins under 100 (run S2).
+set upsized [upsize_drivers $out 4]
+file copy -force $out/electrical_round1.txt $out/electrical_before.txt
 set setup_ends [llength [find_timing_paths -path_delay max -scene slow -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 0]]
 if {$setup_ends > 0} {
@@ -93,7 +184,8 @@ if {$setup_ends > 0} {
 }
 unset_dont_use [get_lib_cells */HB*]
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 > $out/hold_before.txt
-set added [mend_hold 10 1 HB4xp67_ASAP7_75t_L 100 {}]
+set added [mend_hold 10 2 HB4xp67_ASAP7_75t_L 100 {} {BUFx2_ASAP7_75t_R 50}]
+incr added [buffer_slow_delay_cells 90 BUFx2_ASAP7_75t_R 50]
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master stay where they are routed.
@@ -124,6 +216,8 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -132,7 +226,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: $added delay cells, $setup_ends setup endpoints under zero before the resizing,\
   [dict size $touched] nets to route again"
-lappend summary "eco_delay_cells $added" "eco_setup_endpoints $setup_ends" "eco_nets_rerouted [dict size $touched]"
+lappend summary "eco_upsized_drivers $upsized" "eco_delay_cells $added" "eco_setup_endpoints $setup_ends" "eco_nets_rerouted [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 incr renamed [rename_colliding_nets]
 lappend summary "eco_nets_renamed $renamed"
@@ -148,9 +242,49 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted nets without wires before the detailed router"
 lappend summary "eco_nets_unrouted $unrouted"
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did not touch (run
+# E6: the scan-enable pin of an unchanged flop). The wires of every net on that pin's cell are then taken out
+# too and the router starts again, at most twice. This is not yet a cure: in run E7 the second start passed
+# that pin and reported the same error on another flop's scan-enable pin; taking out the nets of every cell
+# beside a changed cell (E8) or keeping two sites clear beside the changed cells (E9) did not avoid it. The pin is read from the router's output, which is
+# copied to a string as it is printed (the session's log file is not yet written at that point).
+set router_restarts 0
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $out/drc.rpt -verbose 1
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+    set router_output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![string match *DRT-1231* $message] || $router_restarts >= 2} {
+      error $message
+    }
+    set pin_name ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $router_output -> pin_name
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names pin '$pin_name', whose cell is not in the database"
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    incr router_restarts
+    puts "eco: router stopped on DRT-1231 at $pin_name; $count nets of [$inst getName] lose their wires,\
+      restart $router_restarts"
+  }
 }
+lappend summary "eco_router_restarts $router_restarts"
 connect_supplies
 write_db $out/$design.odb
 

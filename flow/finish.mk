@@ -1,5 +1,7 @@
 # FINISH AND HAND-OFF VIEWS
-FINISH_IN ?= $(FLOW_BUILD)/eco/$(DESIGN).odb
+# The finish reads the routed database: the ECO stage stops on DRT-1231 (runs E6 to E9, flow/eco.tcl).
+# FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb takes the ECO's database once it routes.
+FINISH_IN ?= $(FLOW_BUILD)/route/$(DESIGN).odb
 FINAL := $(FLOW_BUILD)/final
 VIEWS := $(FLOW_BUILD)/views
 FINAL_DB := $(FINAL)/$(DESIGN).odb
