@@ -107,9 +107,9 @@ R6 and S4 are still open, each for the reason in its row.
        and M7 budget.
      - clock-layer report of every flow run from the clock tree on, seen to
        fail once on a bad input. ``make clock-layers`` and its planted faults
-       exist and fail as they should. On the routed database of run R6 the
-       report fails: 12.9% of the trunk wire (4,353 um on 598 of 1,112 trunk
-       nets) runs on M2 to M5 beyond the pins (9.6% in R5). The tree as built
+       exist and fail as they should. On the routed database of run R7 the
+       report fails: 12.9% of the trunk wire (4,352 um on 596 of 1,112 trunk
+       nets) runs on M2 to M5 beyond the pins (R6 12.9%, R5 9.6%). The tree as built
        differs from this fix (runs C1 to C8); one gate per leaf cluster was
        tried on the tree builder's tree in runs C9 and C10 and is not in the
        flow.
@@ -191,11 +191,13 @@ R6 and S4 are still open, each for the reason in its row.
      - Hold buffers in the channels beside the macro pins, counted in the cell
        budget.
      - first clock tree and hold repair run. After the hold mend, hold is
-       met at both corners in runs C7 and G5. On the routed layout of R6
-       (sign-off run S4) hold at FF misses by up to 6.2 ps on 30 endpoints
-       (17.3 ps on 38 in S3), the worst from the port ``cpl_data[14]``; the
-       worst paths that the report lists end on registers, but not every
-       macro input has been read as clean.
+       met at both corners in runs C7 and G5. On the routed layout of R7
+       with the threshold-voltage swap W1 (sign-off run S6) hold at FF
+       misses by up to 2.9 ps on 5 endpoints (S4 6.2 ps on 30, S3 17.3 ps on
+       38), all from the east port ``cpl_data``; the worst paths that the
+       report lists end on registers, but not every macro input has been read
+       as clean. The delay cells at the macro address pins now get a BUFx2
+       in front of the pin, which cleared their 108 ps edges (record G9).
      - open
    * - S5
      - Sparse M5 straps leave the bank channels and regfiles unfed and can use

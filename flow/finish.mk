@@ -1,7 +1,8 @@
 # FINISH AND HAND-OFF VIEWS
-# The finish reads the routed database: the ECO stage stops on DRT-1231 (runs E6 to E9, flow/eco.tcl).
-# FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb takes the ECO's database once it routes.
-FINISH_IN ?= $(FLOW_BUILD)/route/$(DESIGN).odb
+# The finish reads the threshold-voltage swap on the routed database (flow/eco_swap.tcl, run W1): the ECO
+# stage with new cells stops on DRT-1231 (runs E6 to E9, flow/eco.tcl). FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb
+# takes that ECO's database once it routes, FINISH_IN=$(FLOW_BUILD)/route/$(DESIGN).odb the route itself.
+FINISH_IN ?= $(FLOW_BUILD)/eco_swap/$(DESIGN).odb
 FINAL := $(FLOW_BUILD)/final
 VIEWS := $(FLOW_BUILD)/views
 FINAL_DB := $(FINAL)/$(DESIGN).odb

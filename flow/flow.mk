@@ -196,6 +196,24 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 	@cat $(@D)/summary.txt
 
+# THRESHOLD-VOLTAGE SWAP ECO ON THE ROUTED DATABASE
+# No cell moves and no wire changes (flow/eco_swap.tcl); its parasitics come from flow/eco_extract.tcl.
+ECO_SWAP_DB := $(FLOW_BUILD)/eco_swap/$(DESIGN).odb
+ECO_SWAP_INPUTS := $(ROUTED_DB) flow/eco_swap.tcl flow/eco_extract.tcl flow/hold_scenes.tcl $(LATE_COMMON) \
+  constraints/$(DESIGN)_func.sdc $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
+
+.PHONY: eco-swap
+eco-swap: $(ECO_SWAP_DB)
+
+$(FLOW_BUILD)/eco_swap/inputs.sha: $(ROUTED_DB) FORCE
+	$(call stamp,$(ECO_SWAP_INPUTS),eco_swap)
+
+$(ECO_SWAP_DB): $(FLOW_BUILD)/eco_swap/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/eco_extract.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco_swap.log flow/eco_swap.tcl
+	@cat $(@D)/summary.txt
+
 # FLOORPLAN AND SCAN CHECK
 FLOORPLAN_CHECK := $(OPENROAD) -python scripts/check_floorplan.py --settings flow/settings.tcl \
   --pin-order flow/pin_order.txt --floorplan $(FLOORPLAN_DB)
@@ -238,6 +256,7 @@ early: $(PLACED_DB)
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/scan $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn \
 	  $(FLOW_BUILD)/global_place $(FLOW_BUILD)/stitch $(FLOW_BUILD)/place $(FLOW_BUILD)/fault \
-	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/global_route $(FLOW_BUILD)/route
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/global_route $(FLOW_BUILD)/route \
+	  $(FLOW_BUILD)/eco $(FLOW_BUILD)/eco_swap
 
 FORCE:

@@ -17,7 +17,9 @@ from the width table, and the wide leaf nets*, and the second complete route
 with its ECO attempt and sign-off run in *Runs R5, E3 and S3*. The third
 complete route, from a rebuilt flow, with the ECO runs E4 and E5, sign-off
 run S4 and the tree trials C9 and C10, is in *Runs G8, R6, E4, E5 and S4,
-and tree trials C9 and C10*.
+and tree trials C9 and C10*. The fourth, with the ECO runs E6 to E9, the
+threshold-voltage swap W1 and sign-off runs S5 and S6, is in *Runs G9, R7,
+E6 and S5*.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,50 @@ and tree trials C9 and C10*.
      - 161,914
      - 193.4 x 290.0
      - *Runs G8, R6, E4, E5 and S4, and tree trials C9 and C10*
+   * - G9
+     - ``bccf19e`` (``5018456``)
+     - global route, setup repair to 15 ps without buffer removal
+     - +13.4
+     - 0
+     - +3.1
+     - 0 (layers)
+     - not run
+     - 161,429
+     - 193.4 x 290.0
+     - *Runs G9, R7, E6 to E9, W1, S5 and S6*
+   * - R7
+     - ``bccf19e`` (``5018456``)
+     - detailed route, complete; finish, GDS and views
+     - +3.4 (extracted, S5)
+     - 0 (extracted, S5)
+     - -3.0 (extracted, S5)
+     - 0 (layers)
+     - 0 router markers; drc passes (S5)
+     - 161,429
+     - 193.4 x 290.0
+     - *Runs G9, R7, E6 to E9, W1, S5 and S6*
+   * - E6 to E9
+     - ``749050c`` (``5018456``)
+     - ECO on R7: 677 cells; the router stops on DRT-1231 (not used)
+     - +3.4 (extracted, before)
+     - 0
+     - -5.9 (extracted, before)
+     - not run
+     - stopped
+     - not written (677 cells added)
+     - 193.4 x 290.0
+     - *Runs G9, R7, E6 to E9, W1, S5 and S6*
+   * - W1
+     - this commit (``5018456``)
+     - threshold-voltage swap on R7 (4 faster, 18 slower); finish, GDS
+     - +3.4 (extracted, S6)
+     - 0 (extracted, S6)
+     - -2.9 (extracted, S6)
+     - 0 (layers)
+     - 0 router markers; drc passes (S6)
+     - 161,429
+     - 193.4 x 290.0
+     - *Runs G9, R7, E6 to E9, W1, S5 and S6*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

@@ -15,7 +15,7 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![placed layout](runs/layout.png)
 
-The picture is the routed and filled block (run R4, see runs/): macros as
+The picture is the routed and filled block (run R7, see runs/): macros as
 outlined boxes, routing and power straps on top.
 
 ## Targets and results
@@ -23,24 +23,24 @@ outlined boxes, routing and power straps on top.
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
 propagated clocks and the parasitics that signoff extracts from the routed
-layout of run R6 (whole sign-off run S4), unless the row names another run.
+layout of run R7 with the threshold-voltage swap W1 (whole sign-off run S6), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | WNS -15.9 ps on 3 endpoints, TNS -0.046 ns (func); TT +220.7, FF +310.1; shift SS +5,027 ps | S4, not met |
-| hold at SS and FF, 10 ps uncertainty | no violation | SS +14.8 ps, TT +17.4; FF -6.2 ps on 30 endpoints (func and shift) | S4, not met |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | +3.4 ps (func); TT +221.2, FF +307.4; shift SS +5,031 ps | S6, met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +14.1 ps, TT +17.2; FF -2.9 ps on 5 endpoints (func and shift) | S6, not met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
 | four random keys per request (reported) | none | 481 per 1000 cycles | bench `test=workload` |
 | doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload` |
 | outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.99% routed | S4 |
-| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,318 routed | S4 |
+| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,429 routed | S6 |
 | SRAM macros | 12 | 12 | S4 |
-| SLVT share | at most 32% of cells | 2.96% (4,767 of 161,318 cells, clock tree cells SLVT; `make slvt-check`) | R6 |
-| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics); signoff's clock_skew figure 83.0 ps; trial with the gates in leaf clusters 123.4/176.2 SS, 81.4/119.1 FF | R6, S4 and C9, not met |
+| SLVT share | at most 32% of cells | 3.01% (4,858 of 161,429 cells, clock tree cells SLVT; `make slvt-check`) | R7 |
+| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics); signoff's clock_skew figure 83.6 ps; trial with the gates in leaf clusters 123.4/176.2 SS, 81.4/119.1 FF | R7, S6 and C9, not met |
 | clock-pin slew | 60 ps | 35.6 ps at TT, no pin over | S4 |
-| clock trunks on M6 and M7 | every trunk net | 83% of the 33,771 um of trunk wire on M6 and M7; 4,353 um (12.9%) on M2 to M5 beyond the pins, on 598 of 1,112 trunk nets (`make clock-layers`) | R6, not met |
+| clock trunks on M6 and M7 | every trunk net | 83% of the 33,771 um of trunk wire on M6 and M7; 4,352 um (12.9%) on M2 to M5 beyond the pins, on 596 of 1,112 trunk nets (`make clock-layers`) | R7, not met |
 | static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD | S4 |
 | power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S4 |
 | DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S4 |
@@ -50,19 +50,17 @@ layout of run R6 (whole sign-off run S4), unless the row names another run.
 ## Status
 
 The block is not signed off. The flow runs at full size from RTL to a routed,
-filled layout with a GDS and every hand-off view (run R6, no router marker).
-The whole `signoff run` on it (run S4, both modes, every corner) passes 25
-checks, drc among them now (no judged deck marker, once the power grid's M5
-to M8 via rows were capped at eight), and routing, clocks (clock-pin slew
-35.6 ps), gatesim, equiv, rtl, grid, power, ir, corners, parasitics, sdc,
-constrained, exceptions and lvs (metal traced to the cells' pins; the kit has
-no LVS deck). Two stay open, each in signoff/pending with its figure: slack
-(-15.9 ps setup at SS on 3 endpoints, -6.2 ps hold at FF on 30) and
-electrical (206 pins over 100 ps at SS, nearly all the loads of one net that
-the global-route stage's setup repair left behind one buffer). The ECO stage
-(flow/eco.tcl) now routes only the nets it touches (run E5), but its timing
-came out worse than the route's, so S4 reads the finish of the routed
-database itself (`make views FINISH_IN=build/flow/route/putian_qe.odb`).
+filled layout with a GDS and every hand-off view (route R7, no router marker,
+then the threshold-voltage swap W1, which moves no cell). The whole `signoff
+run` on it (run S6, both modes, every corner) passes 27 checks, electrical
+among them once its pending row is removed (no pin over a slew or load limit),
+and drc, routing, clocks, gatesim, equiv, rtl, grid, power, ir, corners,
+parasitics, sdc, constrained and lvs (metal traced to the cells' pins; the kit
+has no LVS deck). Setup is met at every corner (+3.4 ps at SS). One check
+stays open in signoff/pending: slack, for hold at FF, -2.9 ps on 5 east-input
+endpoints that only a delay cell can mend, while the ECO stage that adds one
+(flow/eco.tcl) stops in its router on DRT-1231 (runs E6 to E9). `make signoff`
+finishes the swap's database (FINISH_IN in flow/finish.mk).
 
 - **Function.** All twelve testbench runs pass on the RTL, and signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
@@ -139,7 +137,7 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | the flow through placement, the clock trees, global and detailed routing, and the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl) |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | the flow through placement, the clock trees, global and detailed routing, and the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl; it stops on DRT-1231 in its router, runs E6 to E9, so the finish reads the routed database unless `FINISH_IN=build/flow/eco/putian_qe.odb` is given) |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew, SLVT share, the scan shift simulation through all 16 chains and the four-state simulation |
 | `make signoff` | the whole level from a clean checkout to GDS, the own checks and `signoff run` in every mode and corner (outside CI) |
