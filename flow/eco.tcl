@@ -1,8 +1,8 @@
-# ECO ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE: EDITS
 # Timing is read with the router's wires extracted. Hold endpoints still under the margin get delay cells, and
 # setup endpoints under zero get resized cells (no new buffers, no cloning). Only the new and resized cells
 # move; the wires of every net on a cell that was added, resized or moved are taken out, and the incremental
-# global route and the detailed router route them again. With nothing to mend, the database passes unchanged.
+# global route gives them guides. This session writes the edited database; flow/eco_route.tcl routes it.
 source flow/load_corners.tcl
 set_thread_count 12
 read_db $build/route/$design.odb
@@ -16,9 +16,7 @@ set block [ord::get_db_block]
 set out $build/eco
 file mkdir $out
 
-# NET NAMES
 source flow/net_names.tcl
-set renamed [rename_colliding_nets]
 
 # CLOCK PORT PINS
 # The global-route stage widens the clock port pins to the trunk rule's width; a database routed before
@@ -30,21 +28,6 @@ read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # EXTRACTED PARASITICS
-# The kit's rules hold one process corner; the same parasitics serve both scenes. In this session the wires are
-# extracted only after the database is written.
-proc extract_wires {spef} {
-  global kit
-  file delete -force $spef
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "eco: no parasitics written; the database has no routing"
-  }
-  foreach scene {slow fast} {
-    read_spef -corner $scene $spef
-  }
-}
 # The routed wires are extracted in a session of their own (flow/eco_extract.tcl): extraction in this session
 # would change them under the detailed router.
 if {![file exists $out/before.spef]} {
@@ -54,16 +37,12 @@ foreach scene {slow fast} {
   read_spef -corner $scene $out/before.spef
 }
 
-proc eco_figures {tag} {
-  set figures {}
-  foreach scene {slow fast} {
-    foreach {kind flag} {setup -max hold -min} {
-      lappend figures [format "%s_%s_%s_wns_ps %.1f" $tag $kind $scene [worst_slack $flag -scene $scene]]
-      lappend figures [format "%s_%s_%s_tns_ps %.1f" $tag $kind $scene [total_negative_slack $flag -scene $scene]]
-    }
-  }
-  return $figures
-}
+# NET NAMES
+# After the parasitics are read: the extraction names nets as the routed database does, and a net renamed
+# before reading would have none (run E10: 1,001 SPEF nets not found).
+set renamed [rename_colliding_nets]
+
+source flow/eco_figures.tcl
 set summary [eco_figures before]
 puts [join $summary \n]
 
@@ -184,7 +163,9 @@ if {$setup_ends > 0} {
 }
 unset_dont_use [get_lib_cells */HB*]
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 > $out/hold_before.txt
-set added [mend_hold 10 2 HB4xp67_ASAP7_75t_L 100 {} {BUFx2_ASAP7_75t_R 50}]
+# The margin is 5 ps: this view read 3.6 ps more hold miss at FF than sign-off on the same database (W1 against
+# S6), and at 10 ps run E9 put in 677 delay cells for 25 endpoints under zero.
+set added [mend_hold 5 2 HB4xp67_ASAP7_75t_L 100 {} {BUFx2_ASAP7_75t_R 50}]
 incr added [buffer_slow_delay_cells 90 BUFx2_ASAP7_75t_R 50]
 
 # PLACEMENT OF THE CHANGED CELLS
@@ -231,10 +212,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/con
 incr renamed [rename_colliding_nets]
 lappend summary "eco_nets_renamed $renamed"
 
-# ROUTE
-# The detailed router keeps every net that still has its wires (they are its initial routing) and routes the
-# nets without: the touched nets and the new ones. Their number is printed first, so that a router pass over
-# far more nets shows at once.
+# HAND-OVER TO THE ROUTER SESSIONS
+# The detailed router runs in sessions of its own (flow/eco_route.tcl), so that a router stop can be followed
+# by a fresh start from this database; the global router's guides are written with it.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
@@ -242,57 +222,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted nets without wires before the detailed router"
 lappend summary "eco_nets_unrouted $unrouted"
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did not touch (run
-# E6: the scan-enable pin of an unchanged flop). The wires of every net on that pin's cell are then taken out
-# too and the router starts again, at most twice. This is not yet a cure: in run E7 the second start passed
-# that pin and reported the same error on another flop's scan-enable pin; taking out the nets of every cell
-# beside a changed cell (E8) or keeping two sites clear beside the changed cells (E9) did not avoid it. The pin is read from the router's output, which is
-# copied to a string as it is printed (the session's log file is not yet written at that point).
-set router_restarts 0
-if {[dict size $touched] > 0} {
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
-    set router_output [utl::teeStringEnd]
-    if {!$failed} break
-    if {![string match *DRT-1231* $message] || $router_restarts >= 2} {
-      error $message
-    }
-    set pin_name ""
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $router_output -> pin_name
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names pin '$pin_name', whose cell is not in the database"
-    }
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
-    }
-    incr router_restarts
-    puts "eco: router stopped on DRT-1231 at $pin_name; $count nets of [$inst getName] lose their wires,\
-      restart $router_restarts"
-  }
-}
-lappend summary "eco_router_restarts $router_restarts"
-connect_supplies
-write_db $out/$design.odb
-
-# TIMING AFTER
-extract_wires $out/after.spef
-set summary [concat $summary [eco_figures after]]
-set file [open $out/summary.txt w]
+write_db $out/edited.odb
+set file [open $out/summary_edit.txt w]
 puts $file [join $summary \n]
 close $file
 puts [join $summary \n]
-file delete -force $out/before.spef $out/after.spef

@@ -1,13 +1,13 @@
 # THRESHOLD-VOLTAGE SWAP ECO ON THE ROUTED DATABASE
 # Each flavour of a cell (RVT, LVT, SLVT) has the same footprint and pins, so a swap keeps every routed wire:
-# no cell moves and nothing is routed again. The ECO with new cells (flow/eco.tcl) stops in its router on
-# DRT-1231 (runs E6 to E9); this stage mends what sign-off run S5 found on route R7 without the router:
+# no cell moves and nothing is routed again. It follows the ECO with new cells (flow/eco.tcl and
+# flow/eco_route.tcl) and mends what that left without the router:
 # - a driver of a pin over its slew or load limit takes the next faster flavour (RVT to LVT, LVT to SLVT);
 # - on each hold path under zero at either corner, the LVT or SLVT cell nearest the endpoint whose output
 #   keeps at least the setup reserve takes the next slower flavour.
-# Timing is read on the routed wires, extracted in a session of their own (flow/eco_extract.tcl).
+# Timing is read on the routed wires as extracted at the end of flow/eco_route.tcl.
 source flow/load_corners.tcl
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 set_parasitics
 source flow/clock_nets.tcl
 source flow/hold_mend.tcl
@@ -20,11 +20,11 @@ file mkdir $out
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
-if {![file exists $build/eco/before.spef]} {
-  error "eco swap: no parasitics of the routed database ($build/eco/before.spef)"
+if {![file exists $build/eco/after.spef]} {
+  error "eco swap: no parasitics of the ECO's routed database ($build/eco/after.spef)"
 }
 foreach scene {slow fast} {
-  read_spef -corner $scene $build/eco/before.spef
+  read_spef -corner $scene $build/eco/after.spef
 }
 
 # Worst slacks, each scene under its own corner's derates for hold (flow/hold_scenes.tcl).

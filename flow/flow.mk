@@ -184,7 +184,7 @@ $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/hold_scenes.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/eco_extract.tcl flow/net_names.tcl flow/hold_scenes.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE
@@ -192,25 +192,34 @@ $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE
 
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
 	@mkdir -p $(@D)
+	rm -f $@ $(@D)/restarts.txt $(@D)/after.spef
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/eco_extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	@for attempt in 1 2 3 4; do \
+	  full=0; if [ $$attempt -eq 4 ]; then full=1; fi; \
+	  rc=0; $(FLOW_ENV) ECO_ROUTE_ATTEMPT=$$attempt ECO_FULL_ROUTE=$$full \
+	    $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl || rc=$$?; \
+	  if [ $$rc -eq 0 ]; then break; fi; \
+	  if [ $$rc -ne 3 ]; then echo "eco: router session $$attempt failed ($$rc)"; exit 1; fi; \
+	done; \
+	test -f $@ || { echo "eco: no routed database after four router sessions"; exit 1; }
+	@if [ -f $(@D)/restarts.txt ]; then cat $(@D)/restarts.txt; fi
 	@cat $(@D)/summary.txt
 
 # THRESHOLD-VOLTAGE SWAP ECO ON THE ROUTED DATABASE
-# No cell moves and no wire changes (flow/eco_swap.tcl); its parasitics come from flow/eco_extract.tcl.
+# No cell moves and no wire changes (flow/eco_swap.tcl); its parasitics are those that the ECO route extracted.
 ECO_SWAP_DB := $(FLOW_BUILD)/eco_swap/$(DESIGN).odb
-ECO_SWAP_INPUTS := $(ROUTED_DB) flow/eco_swap.tcl flow/eco_extract.tcl flow/hold_scenes.tcl $(LATE_COMMON) \
+ECO_SWAP_INPUTS := $(ECO_DB) flow/eco_swap.tcl flow/hold_scenes.tcl $(LATE_COMMON) \
   constraints/$(DESIGN)_func.sdc $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 .PHONY: eco-swap
 eco-swap: $(ECO_SWAP_DB)
 
-$(FLOW_BUILD)/eco_swap/inputs.sha: $(ROUTED_DB) FORCE
+$(FLOW_BUILD)/eco_swap/inputs.sha: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_SWAP_INPUTS),eco_swap)
 
 $(ECO_SWAP_DB): $(FLOW_BUILD)/eco_swap/inputs.sha
 	@mkdir -p $(@D)
-	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/eco_extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco_swap.log flow/eco_swap.tcl
 	@cat $(@D)/summary.txt
 
