@@ -1,7 +1,7 @@
 # FINISH AND HAND-OFF VIEWS
-# The finish reads the threshold-voltage swap on the routed database (flow/eco_swap.tcl, run W1): the ECO
-# stage with new cells stops on DRT-1231 (runs E6 to E9, flow/eco.tcl). FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb
-# takes that ECO's database once it routes, FINISH_IN=$(FLOW_BUILD)/route/$(DESIGN).odb the route itself.
+# The finish reads the threshold-voltage swap (flow/eco_swap.tcl), which follows the ECO with new cells on the
+# routed database (flow/eco.tcl and flow/eco_route.tcl). FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb takes the
+# ECO without the swap, FINISH_IN=$(FLOW_BUILD)/route/$(DESIGN).odb the route itself.
 FINISH_IN ?= $(FLOW_BUILD)/eco_swap/$(DESIGN).odb
 FINAL := $(FLOW_BUILD)/final
 VIEWS := $(FLOW_BUILD)/views
