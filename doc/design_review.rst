@@ -19,7 +19,8 @@ that name a clock-tree, hold, IR or four-state run stay open until that run
 exists and passes. S7 is closed by the timing of run G4, which has no path
 from an input to an output, and S5 by the static drop of sign-off run S2.
 R5 is closed by the four-state simulation of the final netlist of run R5.
-R6 and S4 are still open, each for the reason in its row.
+S4 is closed by the hold of sign-off run S7. R6 is still open, for the
+reason in its row.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +108,9 @@ R6 and S4 are still open, each for the reason in its row.
        and M7 budget.
      - clock-layer report of every flow run from the clock tree on, seen to
        fail once on a bad input. ``make clock-layers`` and its planted faults
-       exist and fail as they should. On the routed database of run R7 the
-       report fails: 12.9% of the trunk wire (4,352 um on 596 of 1,112 trunk
-       nets) runs on M2 to M5 beyond the pins (R6 12.9%, R5 9.6%). The tree as built
+       exist and fail as they should. On the routed databases of runs R7 and
+       W2 the report fails: 12.9% of the trunk wire (4,352 um on 596 of 1,112
+       trunk nets) runs on M2 to M5 beyond the pins (R6 12.9%, R5 9.6%). The tree as built
        differs from this fix (runs C1 to C8); one gate per leaf cluster was
        tried on the tree builder's tree in runs C9 and C10 and is not in the
        flow.
@@ -191,14 +192,14 @@ R6 and S4 are still open, each for the reason in its row.
      - Hold buffers in the channels beside the macro pins, counted in the cell
        budget.
      - first clock tree and hold repair run. After the hold mend, hold is
-       met at both corners in runs C7 and G5. On the routed layout of R7
-       with the threshold-voltage swap W1 (sign-off run S6) hold at FF
-       misses by up to 2.9 ps on 5 endpoints (S4 6.2 ps on 30, S3 17.3 ps on
-       38), all from the east port ``cpl_data``; the worst paths that the
-       report lists end on registers, but not every macro input has been read
-       as clean. The delay cells at the macro address pins now get a BUFx2
-       in front of the pin, which cleared their 108 ps edges (record G9).
-     - open
+       met at both corners in runs C7 and G5. On the routed layout, the ECO
+       run E10 put 78 delay cells on the paths still under 5 ps, and the
+       whole sign-off run S7 meets hold at every endpoint, macro inputs
+       included, in both modes at every corner (+5.0 ps at FF, +14.1 ps at
+       SS; S6 had missed by 2.9 ps on 5 east-input endpoints). The delay
+       cells at the macro address pins get a BUFx2 in front of the pin,
+       which cleared their 108 ps edges (record G9).
+     - closed
    * - S5
      - Sparse M5 straps leave the bank channels and regfiles unfed and can use
        most of the 3% drop.

@@ -120,3 +120,10 @@ $(SDC_VIEWS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/sdc_%.sha
 
 finish-clean:
 	rm -rf $(FINAL) $(VIEWS)
+
+# LAYOUT PICTURE
+# runs/layout.png, drawn from the final GDS by scripts/layout_picture.py (KLayout's Python module).
+PYTHON_EXE ?= python3
+.PHONY: layout-picture
+layout-picture: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) runs/layout.png

@@ -19,7 +19,8 @@ complete route, from a rebuilt flow, with the ECO runs E4 and E5, sign-off
 run S4 and the tree trials C9 and C10, is in *Runs G8, R6, E4, E5 and S4,
 and tree trials C9 and C10*. The fourth, with the ECO runs E6 to E9, the
 threshold-voltage swap W1 and sign-off runs S5 and S6, is in *Runs G9, R7,
-E6 and S5*.
+E6 to E9, W1, S5 and S6*. The ECO run E10 on R7, the swap W2 and sign-off
+run S7, the first to pass, are in *Runs E10, W2 and S7*.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +333,29 @@ E6 and S5*.
      - 161,429
      - 193.4 x 290.0
      - *Runs G9, R7, E6 to E9, W1, S5 and S6*
+   * - E10
+     - ``3f5da48`` (``5018456``)
+     - ECO on R7: 78 delay cells, routed in the third router session after
+       two stops on DRT-1231
+     - +3.4 (extracted, flow view)
+     - 0
+     - +2.7 (extracted, flow view)
+     - 0 (incremental)
+     - 0 router markers
+     - 161,507
+     - 193.4 x 290.0
+     - *Runs E10, W2 and S7*
+   * - W2
+     - ``3f5da48`` (``5018456``)
+     - threshold-voltage swap on E10 (nothing to swap); finish, GDS
+     - +3.4 (extracted, S7)
+     - 0 (extracted, S7)
+     - +5.0 (extracted, S7)
+     - 0 (layers)
+     - 0 router markers; drc passes (S7)
+     - 161,507
+     - 193.4 x 290.0
+     - *Runs E10, W2 and S7*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

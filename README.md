@@ -13,54 +13,58 @@ The block is closed flat in ASAP7 at 800 MHz (1250 ps) with the long-life
 overlay (aging derates, 100 ps data and 60 ps clock transition, clock trunks on
 M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture is the routed and filled block (run R7, see runs/): macros as
-outlined boxes, routing and power straps on top.
+The picture is the final GDS of run W2 (route R7 with the ECO E10, see
+runs/), drawn by `make layout-picture` (scripts/layout_picture.py): routing on
+M1 to M7 and the macro outlines; the M8 and M9 supply straps are hidden.
 
 ## Targets and results
 
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
 propagated clocks and the parasitics that signoff extracts from the routed
-layout of run R7 with the threshold-voltage swap W1 (whole sign-off run S6), unless the row names another run.
+layout of the ECO run E10 on route R7 with the threshold-voltage swap W2 (whole sign-off run S7), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | +3.4 ps (func); TT +221.2, FF +307.4; shift SS +5,031 ps | S6, met |
-| hold at SS and FF, 10 ps uncertainty | no violation | SS +14.1 ps, TT +17.2; FF -2.9 ps on 5 endpoints (func and shift) | S6, not met |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | +3.4 ps (func); TT +221.0, FF +307.3; shift SS +5,031 ps | S7, met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +14.1 ps, TT +17.2, FF +5.0 (func and shift) | S7, met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
 | four random keys per request (reported) | none | 481 per 1000 cycles | bench `test=workload` |
 | doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload` |
 | outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.99% routed | S4 |
-| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,429 routed | S6 |
+| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,507 routed | S7 |
 | SRAM macros | 12 | 12 | S4 |
-| SLVT share | at most 32% of cells | 3.01% (4,858 of 161,429 cells, clock tree cells SLVT; `make slvt-check`) | R7 |
-| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics); signoff's clock_skew figure 83.6 ps; trial with the gates in leaf clusters 123.4/176.2 SS, 81.4/119.1 FF | R7, S6 and C9, not met |
-| clock-pin slew | 60 ps | 35.6 ps at TT, no pin over | S4 |
-| clock trunks on M6 and M7 | every trunk net | 83% of the 33,771 um of trunk wire on M6 and M7; 4,352 um (12.9%) on M2 to M5 beyond the pins, on 596 of 1,112 trunk nets (`make clock-layers`) | R7, not met |
-| static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD | S4 |
-| power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S4 |
-| DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S4 |
+| SLVT share | at most 32% of cells | 3.01% (4,858 of 161,507 cells, clock tree cells SLVT; `make slvt-check`) | W2 |
+| core skew | 80 ps | 141.1 ps at SS, 112.3 ps at FF setup; 168.6 and 123.5 ps hold (`make skew-check`, placement parasitics); signoff's clock_skew figure 83.4 ps; trial with the gates in leaf clusters 123.4/176.2 SS, 81.4/119.1 FF | W2, S7 and C9, not met |
+| clock-pin slew | 60 ps | 35.1 ps at TT, no pin over | S7 |
+| clock trunks on M6 and M7 | every trunk net | 83% of the 33,771 um of trunk wire on M6 and M7; 4,352 um (12.9%) on M2 to M5 beyond the pins, in 1,749 pieces on 596 of 1,112 trunk nets (`make clock-layers`) | W2, not met |
+| static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD (12.4 mV) | S7 |
+| power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S7 |
+| DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S7 |
 | line and branch coverage | 90% | passed | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
 ## Status
 
-The block is not signed off. The flow runs at full size from RTL to a routed,
-filled layout with a GDS and every hand-off view (route R7, no router marker,
-then the threshold-voltage swap W1, which moves no cell). The whole `signoff
-run` on it (run S6, both modes, every corner) passes 27 checks, electrical
-among them once its pending row is removed (no pin over a slew or load limit),
-and drc, routing, clocks, gatesim, equiv, rtl, grid, power, ir, corners,
-parasitics, sdc, constrained and lvs (metal traced to the cells' pins; the kit
-has no LVS deck). Setup is met at every corner (+3.4 ps at SS). One check
-stays open in signoff/pending: slack, for hold at FF, -2.9 ps on 5 east-input
-endpoints that only a delay cell can mend, while the ECO stage that adds one
-(flow/eco.tcl) stops in its router on DRT-1231 (runs E6 to E9). `make signoff`
-finishes the swap's database (FINISH_IN in flow/finish.mk).
+`signoff run signoff/putian_qe.toml` passes on the full-size block: SIGNOFF
+PASS, 28 checks, both modes (`func`, `shift`) at every corner (run S7, on
+route R7 with the ECO E10 and the threshold-voltage swap W2, which had
+nothing to swap). The flow runs from RTL to a routed, filled layout with a
+GDS and every hand-off view; the ECO stage adds delay cells on the routed
+database and routes them in sessions of its own that restart after DRT-1231
+(flow/eco_route.tcl). Setup is met at every corner (+3.4 ps at SS, a thin
+margin), hold at every corner (+5.0 ps at FF), and no pin is over a slew or
+load limit. Four items stay open in signoff/pending, all outside what the
+sign-off command judges: core skew and the clock trunk layers fail the
+project's own checks (`make skew-check`, `make clock-layers`) against the
+specification's targets, the clock structure differs from the plan, and the
+four-state simulation of the RTL text cannot be read by Icarus 13.
+`make signoff` runs the whole chain: route, ECO, swap, finish, views, own
+checks and the sign-off command.
 
 - **Function.** All twelve testbench runs pass on the RTL, and signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
@@ -90,11 +94,13 @@ finishes the swap's database (FINISH_IN in flow/finish.mk).
   endpoint still short (record C7), which cleared the scan shift misses. The
   global-route stage repairs slews once, at a 20% margin, ahead of setup
   repair and the mend (record G8; a second repair after the mend had cost
-  22 ps of setup in G7). On the routed layout of R6, 3 setup endpoints miss
-  by up to 15.9 ps at SS and 30 hold endpoints by up to 6.2 ps at FF (S4).
+  22 ps of setup in G7). On the routed layout the ECO stage mends hold with
+  delay cells on the extracted wires (margin 5 ps), and the swap stage moves
+  cells between threshold-voltage flavours where that suffices (runs E10,
+  W2 and S7).
 - **Four-state simulation.** `make fourstate-netlist` simulates the final
   netlist in Icarus (scan shift cell models, macro models) through power-up,
-  a core reset and a ring reset, and passes on the netlists of R5 and R6: no control
+  a core reset and a ring reset, and passes on the netlists of R5, R6, W1 and W2: no control
   output is unknown after the reset table's edges. Its planted fault (the
   reset taken off `control.enable`) fails as it should. Icarus 13 cannot read
   the work-path RTL text (it rejects non-constant indexing of packed struct
@@ -137,7 +143,7 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | the flow through placement, the clock trees, global and detailed routing, and the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl; it stops on DRT-1231 in its router, runs E6 to E9, so the finish reads the routed database unless `FINISH_IN=build/flow/eco/putian_qe.odb` is given) |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to four sessions, flow/eco_route.tcl) and the threshold-voltage swap after it, which the finish reads |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew, SLVT share, the scan shift simulation through all 16 chains and the four-state simulation |
 | `make signoff` | the whole level from a clean checkout to GDS, the own checks and `signoff run` in every mode and corner (outside CI) |
