@@ -141,7 +141,15 @@ Own checks on the finish of W2 (``make own-checks``, build/flow)
 * skew-check: 141.1 / 168.6 ps at SS and 112.3 / 123.5 ps at FF (setup /
   hold) against 80 ps, placement parasitics: FAIL, as on R7 (same tree).
 * clock-layers: 4,352 um (12.9%) of the 33,771 um of trunk wire on M2 to M5
-  beyond the pins, in 1,749 pieces: FAIL trunk_layers, as on R7.
+  beyond the pins, in 1,749 pieces on 596 of 1,112 trunk nets: FAIL
+  trunk_layers, as on R7. By layer: M5 2,504 um, M4 1,386, M3 306, M2 157.
+  The 196 pieces over 5 um hold 2,881 um. Read against G9's console, the 60
+  trunk nets on which the global router disabled the rule ("GRT-0273
+  Disabled NDR (to reduce congestion)", nearly all in the gated subtrees of
+  ``u_work.u_miss`` and ``u_work.u_issue``) carry 2,193 um of it (50%), and
+  120 of the 196 long pieces (1,842 um), on 54 of the 596 nets. Keeping the
+  rule on those nets, by leaving M6 and M7 room for them in that region, is
+  the first change for the next route; it is not made or tried here.
 * checks-fault: each check fails on its planted faults.
 * scan-shift: 16 chains, 27,816 flops, PASS; scan-shift-fault fails chains 6
   and 3 as planted.
