@@ -1,8 +1,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 50,000 cells; the ceiling is twice that.
-cells = 100000
+# Planned size from trial synthesis (122,162 cells with LANES = 4); the
+# first estimate of 50,000 left out the flop storage of the miss buffer,
+# skid buffer and completion lists.
+cells = 122000
 
 [limits]
 ir_drop_pct = 3          # static drop per rail
@@ -98,3 +100,8 @@ min = 950
 [[goal]]
 figure = "bench_max_hit_latency"   # FIGURE hit_latency: cycles, west accept to east valid, hit without contention
 max = 10
+
+# OUTLINE (fixed at RTL freeze: die 197.694 x 294.300 um, 1.5:1, 52% start)
+[[goal]]
+figure = "die_area_um2"
+max = 58182
