@@ -174,18 +174,22 @@ module qe_descriptor
   assign epoch_present[1] = (head_valid & head.epoch) | (spare_valid & spare.epoch);
 
   // ENTRY DECODE
+  sge_t [ENTRIES-1:0] head_entry;
   logic format;
   logic [ENTRIES-1:0] used;
   logic [ENTRIES-1:0][1:0] bank;
   logic [ENTRIES-1:0][7:0] set;
+
+  // Icarus takes no variable index into a struct member, so the entries are copied out.
+  assign head_entry = head.entry;
 
   assign format = head.count > 3'd4;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       used[k] = !format & (3'(k) < head.count);
-      bank[k] = key_bank(head.entry[k].key);
-      set[k] = key_set(head.entry[k].key);
+      bank[k] = key_bank(head_entry[k].key);
+      set[k] = key_set(head_entry[k].key);
     end
   end
 
@@ -363,7 +367,7 @@ module qe_descriptor
     split_first <= !started;
     split_last <= last;
     for (int l = 0; l < LANES; l++) begin
-      lookup_key[l] <= head.entry[lane_source[l]].key;
+      lookup_key[l] <= head_entry[lane_source[l]].key;
       lane_entry[l] <= lane_source[l];
     end
     split_epoch <= head.epoch;
@@ -377,10 +381,10 @@ module qe_descriptor
     split_count <= head.count;
     split_immediate <= head.immediate;
     for (int k = 0; k < ENTRIES; k++) begin
-      split_key[k] <= head.entry[k].key;
-      split_offset[k] <= head.entry[k].offset;
-      split_length[k] <= head.entry[k].length;
-      split_end[k] <= {1'b0, head.entry[k].offset} + {1'b0, head.entry[k].length};
+      split_key[k] <= head_entry[k].key;
+      split_offset[k] <= head_entry[k].offset;
+      split_length[k] <= head_entry[k].length;
+      split_end[k] <= {1'b0, head_entry[k].offset} + {1'b0, head_entry[k].length};
     end
   end
 

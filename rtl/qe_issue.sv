@@ -203,15 +203,23 @@ module qe_issue
 
   // TRANSLATED REQUEST OF A HIT
   tx_request_t decided;
+  tx_entry_t [ENTRIES-1:0] decided_entry;
+  logic [ENTRIES-1:0][3:0] result_status;
   logic [3:0] first_status;
   logic [1:0] first_entry;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_decided_entry
+    assign result_status[k] = check_result[k][51:48];
+    assign decided_entry[k].length = check_length[k];
+    assign decided_entry[k].address = check_result[k][47:0];
+  end
 
   always_comb begin
     first_status = STATUS_OK;
     first_entry = '0;
     for (int k = ENTRIES - 1; k >= 0; k--) begin
-      if (check_result[k][51:48] != STATUS_OK) begin
-        first_status = check_result[k][51:48];
+      if (result_status[k] != STATUS_OK) begin
+        first_status = result_status[k];
         first_entry = 2'(k);
       end
     end
@@ -222,10 +230,7 @@ module qe_issue
   end
 
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      decided.entry[k].length = check_length[k];
-      decided.entry[k].address = check_result[k][47:0];
-    end
+    decided.entry = decided_entry;
     decided.immediate = check_immediate;
     decided.reserved = '0;
     decided.pd = check_pd;

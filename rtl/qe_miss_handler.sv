@@ -144,6 +144,8 @@ module qe_miss_handler
   logic [2:0] return_slot;
   logic [1:0] return_entry;
   logic return_match;
+  logic [ENTRIES-1:0] return_waiting;
+  logic [ENTRIES-1:0] return_requested;
   logic [MISS_SLOTS-1:0][ENTRIES-1:0] fill_write;
 
   assign response = fill_return_t'(mem_rsp_data);
@@ -172,14 +174,14 @@ module qe_miss_handler
   // A return that matches no outstanding fill is dropped, for example one issued before a core reset.
   assign return_slot = return_tag[4:2];
   assign return_entry = return_tag[1:0];
+  assign return_waiting = waiting[return_slot];
+  assign return_requested = requested[return_slot];
   assign return_match = return_valid & !return_tag[5] & miss_valid[return_slot]
-                        & waiting[return_slot][return_entry] & requested[return_slot][return_entry];
+                        & return_waiting[return_entry] & return_requested[return_entry];
 
-  always_comb begin
-    for (int s = 0; s < MISS_SLOTS; s++) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        fill_write[s][k] = return_match & (return_slot == 3'(s)) & (return_entry == 2'(k));
-      end
+  for (genvar s = 0; s < MISS_SLOTS; s++) begin : g_fill_write
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+      assign fill_write[s][k] = return_match & (return_slot == 3'(s)) & (return_entry == 2'(k));
     end
   end
 
@@ -254,6 +256,7 @@ module qe_miss_handler
 
   // FILL REQUESTS
   logic [FILLS-1:0] fill_candidate;
+  logic [FILLS-1:0][KEY_BITS-1:0] candidate_key;
   logic [FILLS-1:0] fill_pick;
   logic [FILLS-1:0] picked;
   logic picked_valid;
@@ -264,11 +267,10 @@ module qe_miss_handler
   logic second_valid;
   fill_request_t request_out;
 
-  always_comb begin
-    for (int s = 0; s < MISS_SLOTS; s++) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        fill_candidate[s * ENTRIES + k] = miss_valid[s] & waiting[s][k] & !requested[s][k];
-      end
+  for (genvar s = 0; s < MISS_SLOTS; s++) begin : g_fill_candidate
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+      assign fill_candidate[s * ENTRIES + k] = miss_valid[s] & waiting[s][k] & !requested[s][k];
+      assign candidate_key[s * ENTRIES + k] = entry_result[s][k][63:32];
     end
   end
 
@@ -304,7 +306,7 @@ module qe_miss_handler
     for (int n = 0; n < FILLS; n++) begin
       if (picked[n]) begin
         fill_tag = fill_tag | {1'b0, 5'(n)};
-        fill_key = fill_key | entry_result[n / ENTRIES][n % ENTRIES][63:32];
+        fill_key = fill_key | candidate_key[n];
       end
     end
   end
@@ -363,17 +365,20 @@ module qe_miss_handler
 
   // CACHE FILLS
   logic [FILLS-1:0] write_candidate;
+  logic [FILLS-1:0][FILL_BITS-2:0] candidate_fill;
   logic [FILLS-1:0] write_pick;
   logic [KEY_BITS-1:0] write_key;
   logic [FILL_BITS-2:0] write_fill;                          // without the registered bit
   logic fill_load;
 
-  always_comb begin
-    for (int s = 0; s < MISS_SLOTS; s++) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        write_candidate[s * ENTRIES + k] = cache_pending[s][k];
-      end
+  for (genvar s = 0; s < MISS_SLOTS; s++) begin : g_write_candidate
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+      assign write_candidate[s * ENTRIES + k] = cache_pending[s][k];
+      assign candidate_fill[s * ENTRIES + k] = entry_fill[s][k][FILL_BITS-2:0];
     end
+  end
+
+  always_comb begin
     write_pick = '0;
     write_key = '0;
     write_fill = '0;
@@ -381,8 +386,8 @@ module qe_miss_handler
       if (write_candidate[n]) begin
         write_pick = '0;
         write_pick[n] = 1'b1;
-        write_key = entry_result[n / ENTRIES][n % ENTRIES][63:32];
-        write_fill = entry_fill[n / ENTRIES][n % ENTRIES][FILL_BITS-2:0];
+        write_key = candidate_key[n];
+        write_fill = candidate_fill[n];
       end
     end
   end
@@ -579,8 +584,8 @@ module qe_miss_handler
     .gated_clk   (end_clk)
   );
 
-  always_ff @(posedge end_clk) begin
-    for (int k = 0; k < ENTRIES; k++) begin
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_end
+    always_ff @(posedge end_clk) begin
       replay_end[k] <= {1'b0, replay_result[k][31:0]} + {1'b0, replay_length[k]};
       replay_page[k] <= replay_fill[k][PAGE_BITS-1:0] + {{(PAGE_BITS - 20){1'b0}}, replay_result[k][31:12]};
     end
@@ -614,6 +619,7 @@ module qe_miss_handler
   end
 
   tx_request_t replayed;
+  tx_entry_t [ENTRIES-1:0] replayed_entry;
   logic [3:0] first_status;
   logic [1:0] first_entry;
 
@@ -632,11 +638,13 @@ module qe_miss_handler
     end
   end
 
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_replayed_entry
+    assign replayed_entry[k].length = replay_length[k];
+    assign replayed_entry[k].address = replay_address[k];
+  end
+
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      replayed.entry[k].length = replay_length[k];
-      replayed.entry[k].address = replay_address[k];
-    end
+    replayed.entry = replayed_entry;
     replayed.immediate = replay_immediate;
     replayed.reserved = '0;
     replayed.pd = replay_pd;
@@ -681,57 +689,56 @@ module qe_miss_handler
   // ENTRY CONTROL UPDATE
   logic [MISS_SLOTS-1:0] follower;
 
-  always_comb begin
-    for (int s = 0; s < MISS_SLOTS; s++) begin
-      follower[s] = 1'b0;
-      for (int t = 0; t < MISS_SLOTS; t++) begin
-        follower[s] = follower[s] | (miss_valid[t] & behind[t] & ahead[t][s]);
-      end
+  for (genvar s = 0; s < MISS_SLOTS; s++) begin : g_follower
+    logic [MISS_SLOTS-1:0] followers;
+
+    for (genvar t = 0; t < MISS_SLOTS; t++) begin : g_entry
+      assign followers[t] = miss_valid[t] & behind[t] & ahead[t][s];
     end
+
+    assign follower[s] = |followers;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      miss_valid <= '0;
-      behind <= '0;
-      ahead <= '0;
-      waiting <= '0;
-      requested <= '0;
-      cache_ok <= '0;
-      cache_pending <= '0;
-    end else begin
-      for (int s = 0; s < MISS_SLOTS; s++) begin
-        if (slot_write[s]) begin
-          miss_valid[s] <= 1'b1;
-          behind[s] <= miss_behind;
-          ahead[s] <= miss_ahead;
-          waiting[s] <= check_missed;
-          requested[s] <= '0;
-          cache_ok[s] <= check_missed;
-          cache_pending[s] <= '0;
-        end else begin
-          if (taken[s]) begin
-            miss_valid[s] <= 1'b0;
+  for (genvar s = 0; s < MISS_SLOTS; s++) begin : g_control
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        miss_valid[s] <= 1'b0;
+        behind[s] <= 1'b0;
+        ahead[s] <= '0;
+        waiting[s] <= '0;
+        requested[s] <= '0;
+        cache_ok[s] <= '0;
+        cache_pending[s] <= '0;
+      end else if (slot_write[s]) begin
+        miss_valid[s] <= 1'b1;
+        behind[s] <= miss_behind;
+        ahead[s] <= miss_ahead;
+        waiting[s] <= check_missed;
+        requested[s] <= '0;
+        cache_ok[s] <= check_missed;
+        cache_pending[s] <= '0;
+      end else begin
+        if (taken[s]) begin
+          miss_valid[s] <= 1'b0;
+        end
+        if (|(ahead[s] & taken)) begin
+          behind[s] <= 1'b0;
+        end
+        for (int k = 0; k < ENTRIES; k++) begin
+          if (pick_load & fill_pick[s * ENTRIES + k]) begin
+            requested[s][k] <= 1'b1;
           end
-          if (|(ahead[s] & taken)) begin
-            behind[s] <= 1'b0;
+          if (fill_write[s][k]) begin
+            waiting[s][k] <= 1'b0;
           end
-          for (int k = 0; k < ENTRIES; k++) begin
-            if (pick_load & fill_pick[s * ENTRIES + k]) begin
-              requested[s][k] <= 1'b1;
-            end
-            if (fill_write[s][k]) begin
-              waiting[s][k] <= 1'b0;
-            end
-            // Every fill outstanding when an invalidation arrives is kept out of the cache.
-            if (invalidate_accept) begin
-              cache_ok[s][k] <= 1'b0;
-              cache_pending[s][k] <= 1'b0;
-            end else if (fill_write[s][k]) begin
-              cache_pending[s][k] <= cache_ok[s][k] & return_fill[FILL_BITS-1];
-            end else if (fill_load & write_pick[s * ENTRIES + k]) begin
-              cache_pending[s][k] <= 1'b0;
-            end
+          // Every fill outstanding when an invalidation arrives is kept out of the cache.
+          if (invalidate_accept) begin
+            cache_ok[s][k] <= 1'b0;
+            cache_pending[s][k] <= 1'b0;
+          end else if (fill_write[s][k]) begin
+            cache_pending[s][k] <= cache_ok[s][k] & return_fill[FILL_BITS-1];
+          end else if (fill_load & write_pick[s * ENTRIES + k]) begin
+            cache_pending[s][k] <= 1'b0;
           end
         end
       end
@@ -895,11 +902,9 @@ module qe_miss_handler
   // ASSERTIONS
   logic [MISS_SLOTS-1:0][MISS_SLOTS-1:0] same_queue;
 
-  always_comb begin
-    for (int s = 0; s < MISS_SLOTS; s++) begin
-      for (int t = 0; t < MISS_SLOTS; t++) begin
-        same_queue[s][t] = miss_valid[s] & miss_valid[t] & (miss_wq[s] == miss_wq[t]);
-      end
+  for (genvar s = 0; s < MISS_SLOTS; s++) begin : g_same_queue
+    for (genvar t = 0; t < MISS_SLOTS; t++) begin : g_entry
+      assign same_queue[s][t] = miss_valid[s] & miss_valid[t] & (miss_wq[s] == miss_wq[t]);
     end
   end
 

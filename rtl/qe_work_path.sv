@@ -245,6 +245,11 @@ module qe_work_path
   logic [LANES-1:0][3:0] lane_status;
   logic [LANES-1:0][47:0] lane_address;
   logic [LANES-1:0][1:0] lane_entry;
+  logic [ENTRIES-1:0][31:0] response_offset;
+  logic [ENTRIES-1:0][32:0] response_end;
+
+  assign response_offset = response_stage.offset;
+  assign response_end = response_stage.end_offset;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [1:0] entry;
@@ -262,8 +267,8 @@ module qe_work_path
       .way_data    (result_data[l]),
       .request_pd  (response_stage.pd),
       .right_write (response_stage.right_write),
-      .offset      (response_stage.offset[entry]),
-      .end_offset  (response_stage.end_offset[entry]),
+      .offset      (response_offset[entry]),
+      .end_offset  (response_end[entry]),
       .status      (lane_status[l]),
       .address     (lane_address[l])
     );
