@@ -156,7 +156,12 @@ Runs
        be fetched again. A hit waiting behind a slow miss of its queue has its
        key invalidated. Then 24 key changes and invalidations racing mixed
        traffic, with unregistered, narrowed and rights-changed entries.
-     - R3, R4, invalidations racing fills
+       Last, twice, eight slow misses fill the miss buffer while requests of
+       bank 3 wait at the split stage and one of their keys is invalidated.
+       The slow fills return one by one during the drain, so the fill writes
+       of each freed entry hold the next old request at split for bank 3.
+     - R3, R4, invalidations racing fills, an old request held at split by
+       fill writes during the drain
      -
    * - ``completion``
      - 96 completions back to back to one queue must be released on
@@ -232,15 +237,15 @@ may be unknown, and three requests and three records must come out. The check
 was seen to fail on a copy of the design whose ``tx_valid`` was made unknown
 while low.
 
-Icarus 13 cannot compile the RTL as it stands, so the script fails:
-
-* ``qe_doorbell.sv`` line 108 and ``qe_fetch_table.sv`` line 41: syntax error
-  in a continuous assignment of an assignment pattern with member names
-  (``'{operation: ..., endpoint: ...}``),
-* ``qe_doorbell.sv`` lines 508, 509, 510, 528 and 596: ``inside`` expressions
-  are not supported,
-* concurrent assertions are not supported, which the script skips with
-  ``-gno-assertions``.
+Icarus 13 reads the RTL since the rewrite of four work-path files after the RTL
+freeze: it takes no variable index into a struct member and no further select
+after a variable index, so those expressions now go through intermediate
+signals. Sign-off's ``rtl`` check proves the netlist of run S7 equal to the
+new RTL (953 of 953 outputs, every register's next state and 1,433 macro
+inputs, with ``scan_en`` at 0). A Yosys proof of the frozen against the new RTL
+over the whole top was also run once, outside the repository: all 84,900
+equivalence cells proven, and a planted bit shift left 96 unproven. Concurrent assertions are skipped with
+``-gno-assertions``; Verilator checks them. ``make fourstate`` passes.
 
 With ``--elaborated`` the script first elaborates the design in Yosys
 (``read_slang``, ``proc``) and simulates that. The bench passes there. This is
@@ -344,15 +349,35 @@ defines:
   to ``fetch_left``. A fetch of 8 loads a count of 0, the next count is 15
   with bit 3 lost, which is 7, so the fetch still ends after 8 requests. Only
   the assertion on ``fetch_left`` sees it, and mutants run without
-  assertions.
-* ``qe_work_path`` line 375, epoch 0 of the descriptor stage left out of the
-  invalidation's drain. A request stands in that stage alone for a cycle or
-  two, long after the invalidation's ring request was sent, and for a request
-  accepted after that request *putian-qe interface* (section Requests that
-  meet) leaves both the translation and the order against the response free.
-  Only a backlog of fill writes in the request's bank could hold an older
-  request there until the drain ends. No run builds that case, and the
-  mutant stays a survivor.
+  assertions. We proved the table and its mutant equal at every output with
+  SymbiYosys (k-induction at depth 4, yices), the clock gates taken as clock
+  enables and three facts of the neighbours assumed: a fetch carries 1 to 8
+  requests (the doorbell unit caps the count at 8 and fetches only for a
+  queue with requests left), it is pushed only while an entry is free, and a
+  request is taken only while a fetch is valid. With counts up to 15 allowed
+  the same check fails, because a fetch of 10 would end after two requests.
+  ``make mutant-proof`` reruns the proof, and ``make mutant-proof-fault``
+  reruns the check with counts up to 15, which must fail at the outputs.
+* ``qe_work_path`` line 380, epoch 0 of the descriptor stage left out of the
+  invalidation's drain. Requests leave the descriptor stage in the order they
+  were accepted, so while a request of the old epoch waits there, every
+  request in the later stages and the miss buffer is older and of the old
+  epoch too. It can wait for room in the skid buffer or the miss buffer, for
+  a gate, for a replay, or for a bank that maintenance holds. The first four
+  are older requests still counted in the block, and each stays counted as
+  it moves on. During the drain the only maintenance is fill writes, each
+  from a miss-buffer entry of the old epoch that is released at least five
+  cycles after its last write is issued, while the bank is free three or
+  four cycles after it. No fill write is issued during the invalidation's
+  own read and write. So the descriptor stage is never the only holder of
+  the old epoch during a drain, and the mutant changes no port.
+  ``test=invalidate`` builds the case that was expected to show it: an
+  old request waits at split for bank 3 behind fill writes in both drains
+  (14 cycles in all at seed 1) and must leave east before the response. The
+  mutant passes every run, as the argument expects. A monitor in a copy
+  of the RTL found no cycle of a drain in which only the descriptor stage
+  held the old epoch, in ``test=invalidate``, ``random``, ``misses`` and
+  ``replay`` with seeds 1 to 12.
 
 Not covered: scan (``scan_en`` is held at 0), ``LANES`` other than 4 (the bench
 overrides no parameter), and the drain time between resets in

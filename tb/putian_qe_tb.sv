@@ -885,9 +885,9 @@ module putian_qe_tb;
     return request;
   endfunction
 
-  function automatic bit [31:0] next_cold();
+  function automatic bit [31:0] next_cold(int bank = -1);
     bit [31:0] key;
-    key = new_key($urandom_range(3), 1);
+    key = new_key(bank < 0 ? $urandom_range(3) : bank, 1);
     model.keys.write(key, key_entry(PD_MAIN, 16 + $urandom_range(64), 4'hf));
     model.keys.forget(key);
     return key;

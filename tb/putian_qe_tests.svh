@@ -390,6 +390,55 @@
     end
     stop_auto();
     wait_idle();
+
+    // two rounds, so that the drain waits for each epoch value once
+    for (int round = 0; round < 2; round++) invalidate_behind_fill_writes();
+  endtask
+
+  // INVALIDATION WITH REQUESTS HELD AT SPLIT BY FILL WRITES
+  // Eight slow misses outside bank 3 fill the miss buffer, so two requests of
+  // bank 3 wait at the split stage while the invalidation is sent. The slow
+  // fills return during the drain. The second one comes 34 cycles after the
+  // first, when the quick fills of the first bank 3 request are being written,
+  // so the second old request, which holds the invalidated key, waits at split
+  // for bank 3.
+  task automatic invalidate_behind_fill_writes();
+    bit [31:0] held_key;
+    bit [31:0] keys[$];
+    mem_latency_min = 8;
+    mem_latency_max = 12;
+
+    // slow misses, one a queue
+    for (int i = 0; i < 8; i++) begin
+      int wq;
+      bit [31:0] slow;
+      wq = i < 6 ? send_wq(i) : receive_wq(i - 6);
+      slow = next_cold(i % 3);
+      mem_key_latency[slow] = i == 0 ? 300 : 320 + 14 * i;
+      keys = '{slow};
+      void'(post(wq, request_with_keys(wq, keys)));
+      ring_work_doorbell(wq);
+    end
+    wait_cycles(60);
+
+    // two requests on each of four queues, a cached key and three cold keys of bank 3 each
+    held_key = pick_warm(3);
+    for (int i = 0; i < 8; i++) begin
+      int wq;
+      wq = receive_wq(2 + i / 2);
+      keys = '{i == 1 ? held_key : pick_warm(3), next_cold(3), next_cold(3), next_cold(3)};
+      for (int k = 1; k < 4; k++) mem_key_latency[keys[k]] = 10;
+      void'(post(wq, request_with_keys(wq, keys)));
+      if (i % 2 == 1) ring_work_doorbell(wq);
+    end
+    wait_cycles(80);
+
+    change_key(held_key);
+    invalidate(held_key);
+    keys = '{held_key};
+    void'(post(send_wq(0), request_with_keys(send_wq(0), keys)));
+    ring_work_doorbell(send_wq(0));
+    wait_idle();
   endtask
 
   // FULL COMPLETION QUEUES
