@@ -6,8 +6,97 @@ The chip holds two instances of putian-qe, one for each 400GbE port. Each sits
 between the host interface on its west edge and the transport engine on its
 east edge, with the context memory controller to the north and the register
 ring, clocks, resets and scan at the south edge. These notes give what the
-neighbours and the chip must provide. The records and the handshake are in
-*putian-qe interface*.
+neighbours and the chip must provide, and what the hand-off views hold. The
+records and the handshake are in *putian-qe interface*.
+
+Figures name the run that made them (see *Runs*). The views come from the
+chain of sign-off run S7 (route R7, ECO E10, threshold-voltage swap W2). The
+figures marked "views" were measured on those views by ``make views-timing``.
+Every timing figure rests on the typical-only SRAM models with the overlay's
+macro derates, so it is an estimate.
+
+Hand-off views
+==============
+
+``make views`` builds every view from the final database
+(``build/flow/final/putian_qe.odb``) into ``build/flow/views/``. Each stage
+reruns only when the content of its inputs changes. The Liberty models are
+written one corner to a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - view
+     - file
+     - make target
+   * - layout
+     - ``build/flow/views/putian_qe.gds``
+     - ``make gds``
+   * - abstract
+     - ``build/flow/views/putian_qe.lef``
+     - ``make lef``
+   * - timing model at SS
+     - ``build/flow/views/putian_qe_slow.lib``
+     - ``make liberty``
+   * - timing model at TT
+     - ``build/flow/views/putian_qe_typical.lib``
+     - ``make liberty``
+   * - timing model at FF
+     - ``build/flow/views/putian_qe_fast.lib``
+     - ``make liberty``
+   * - netlist without physical cells
+     - ``build/flow/views/putian_qe.v``
+     - ``make netlist``
+   * - netlist with taps, fill, decaps and supply pins
+     - ``build/flow/views/putian_qe_physical.v``
+     - ``make netlist``
+   * - parasitics at SS, TT and FF
+     - ``build/flow/views/putian_qe_slow.spef``, ``putian_qe_typical.spef``,
+       ``putian_qe_fast.spef``
+     - ``make spef``
+   * - constraints, functional mode, SS and FF
+     - ``build/flow/views/putian_qe_func_slow.sdc``, ``putian_qe_func_fast.sdc``
+     - ``make sdc``
+   * - constraints, scan shift mode, SS and FF
+     - ``build/flow/views/putian_qe_shift_slow.sdc``,
+       ``putian_qe_shift_fast.sdc``
+     - ``make sdc``
+   * - constraints as written, by mode
+     - ``constraints/putian_qe_func.sdc``, ``constraints/putian_qe_shift.sdc``
+     - committed
+   * - long-life overlay script and clock trunk rule
+     - ``build/flow/overlay/putian_qe_overlay.tcl``,
+       ``build/flow/overlay/clock_trunk.tcl`` (from ``scripts/overlay.py``)
+     - ``make overlay``
+   * - pin order
+     - ``flow/pin_order.txt``
+     - committed
+   * - clock-layer report
+     - ``build/flow/checks/clock_layers.txt``, ``clock_layers.csv`` (a row a
+       clock net), ``clock_trunk_below_m6.txt``
+     - ``make clock-layers``
+   * - views read back
+     - ``build/flow/views/check/views.txt``
+     - ``make views-check``
+   * - timing model against flat timing
+     - ``build/flow/views/timing/compare_slow.txt``, ``compare_fast.txt``,
+       ``budget_slow.txt``, ``budget_fast.txt``
+     - ``make views-timing``
+
+``make views-check`` reads each view back with a tool that uses it. OpenROAD
+reads the LEF and the three Liberty models and compares their pins and
+directions with the netlists, the pin sides, layers and order with the pin
+order, the supply pins and the obstruction, and the timing arcs of the three
+corners with each other. KLayout reads the GDS and compares its top cell, its
+outline and every pin label and pin shape with the LEF. ``make
+views-check-fault`` removes ``tx_data[7]`` from a copy of the LEF, and both
+tools must name the pin. On the views of S7 the check passes, and the planted
+fault fails ``lef_ports`` and ``gds_pins``.
+
+The kit's extraction rules hold one process corner, so the three parasitics
+files are links to one extraction. The constraint views are written at SS and
+FF only.
 
 Neighbours and edges
 ====================
@@ -50,9 +139,7 @@ Neighbours and edges
 The outside delay is the part of the cycle that the neighbour and the wire to
 the pin may take, counted from the mean clock arrival at the block's registers.
 The minimum is 0, so a neighbour's output may change right after the clock
-edge. The west pins follow the host interface's order, doorbell, fetch, work
-request and completion from north to south, which the block's pin placement
-keeps.
+edge.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
 loaded by 5 fF, with 10 fF on the ``mem_`` outputs, which cross the die. A
@@ -60,37 +147,295 @@ neighbour must drive at least as strongly and load no more. Every output is a
 flop output behind at most a buffer, and no input reaches an output in the
 same cycle.
 
+Pins
+====
+
+Both instances are placed R0. Mirrored about the vertical axis (MY) the west
+and east edges would swap, and mirrored about the horizontal axis (MX) the west
+order would run the wrong way for the host interface. The outline is 197.694 um by 294.300 um with its origin
+at the south-west corner. The pins sit on the outline in the order of
+``flow/pin_order.txt``, each bus from its first listed index to its last. The
+signal pins are 0.024 um by 0.24 um, and the clock pins 0.032 um by
+0.24 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 10 30
+
+   * - edge
+     - groups, in order
+     - layer
+     - pins
+     - span along the edge (um)
+   * - west
+     - ``db_``, ``df_``, ``wr_`` (``wr_tag`` before ``wr_data``), ``cq_``
+       (``cq_addr`` before ``cq_data``), from north to south
+     - M4
+     - 1,072
+     - y 290.99 down to 3.28
+   * - east
+     - ``tx_``, then ``cpl_``, from north to south
+     - M4
+     - 532
+     - y 290.89 down to 3.42
+   * - north
+     - ``mem_req_``, then ``mem_rsp_``, from west to east
+     - M5
+     - 202
+     - x 3.61 to 194.08
+   * - south
+     - ``ring_in_``, ``ring_out_``, ``ring_node_id``, ``clk_ring``,
+       ``rst_ring_n``, ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``,
+       from west to east
+     - M5
+     - 171
+     - x 3.52 to 194.17
+   * - south
+     - ``clk_core`` at the middle (x 98.83), ``clk_ring`` at x 168.85
+     - M7
+     - 2
+     -
+
+Port timing
+===========
+
+The budgets count from the mean clock arrival at the block's registers, so the
+block's own part of the cycle is the period less the outside delay and the
+40 ps setup uncertainty (710 ps west, 660 ps east, 560 ps north, 5.96 ns on the
+ring). The slack at each edge's ports with the block's own constraints is this
+(views, flat netlist with its parasitics and the overlay, setup at SS and hold
+at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 17 17 18 18
+
+   * - edge
+     - budget
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - west
+     - 500 ps
+     - +41.0 ps
+     - +10.3 ps
+     - +404.7 ps
+     - +57.9 ps
+   * - east
+     - 550 ps
+     - +29.6 ps
+     - +6.3 ps
+     - +245.8 ps
+     - +32.6 ps
+   * - north
+     - 650 ps
+     - +84.9 ps
+     - +12.2 ps
+     - +249.6 ps
+     - +52.5 ps
+   * - ring
+     - 4 ns
+     - +5,030.7 ps
+     - +22.1 ps
+     - +5,750.9 ps
+     - +37.2 ps
+   * - scan (functional mode)
+     - 500 ps (chain 15: 4 ns)
+     - +279.6 ps
+     - +14.9 ps
+     - +149.2 ps
+     - +103.3 ps
+
+Input bits that the block never reads (reserved fields of *putian-qe
+interface*) and outputs that the interface fixes at zero are not timed.
+
+The same ports seen from the block's clock pins are what the top must meet.
+The table gives them from the rising edge at ``clk_core`` or ``clk_ring`` on
+the block's pin, with propagated clocks inside the block (views, flat
+netlist). An input must arrive no later than the first figure at SS and must
+not change before the second at FF. An output keeps its old value until the
+second figure at FF and carries the new one by the first at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - edge
+     - input latest arrival, SS
+     - input held until, FF
+     - output settled by, SS
+     - output held until, FF
+   * - west
+     - 939.9 ps
+     - 197.8 ps
+     - 704.2 ps
+     - 276.0 ps
+   * - east
+     - 978.6 ps
+     - 201.8 ps
+     - 813.2 ps
+     - 250.7 ps
+   * - north
+     - 1,133.9 ps
+     - 195.9 ps
+     - 709.4 ps
+     - 270.7 ps
+   * - ring
+     - 9,181.4 ps
+     - 58.8 ps
+     - 359.8 ps
+     - 128.1 ps
+
+Timing model
+============
+
+Each Liberty model is written by ``write_timing_model`` in a session with one
+corner loaded and the functional constraints without port delays or input
+drivers (flow/timing_model.tcl). That command sets every derate aside, so the
+session measures each arc again with the overlay's derates and writes the
+derated figures into the model. Without derates the same measurement repeats
+every setup, hold and clock-tree arc of the command's own model to 0.00 ps,
+which checks the method. The derates moved setup arcs by up to +77.1 ps at SS,
+clock-to-output arcs by up to +75.7 ps and the latest clock arrival by
++36.0 ps.
+
+``make views-timing`` times the model in a top of its own against the flat
+netlist with its parasitics, at SS and FF, with the functional budgets counted
+from the clock edge at the port in both. The table gives the largest
+difference in port slack, model less flat, so a positive figure is an
+optimistic model (views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - check
+     - SS
+     - FF
+   * - input setup
+     - +8.6 ps (``ring_node_id[5]``), +7.4 ps on ``clk_core`` ports
+     - +5.6 ps (``ring_in_data[4]``), +2.5 ps on ``clk_core`` ports
+   * - input hold
+     - +3.6 ps (``wr_tag[1]``)
+     - -3.4 ps (``ring_in_data[4]``), +0.9 ps on ``clk_core`` ports
+   * - output setup (clock to output, late)
+     - +8.0 ps (``mem_rsp_ready``)
+     - +3.3 ps (``mem_rsp_ready``)
+   * - output hold (clock to output, early)
+     - +147.2 ps (``scan_out[0]``), +127.2 ps on functional ports
+     - +78.9 ps (``scan_out[0]``), +72.0 ps on functional ports
+
+The setup and hold checks of the inputs are scalars found with an ideal input
+edge, and the small differences are the driver's slope. A Liberty arc carries
+one clock-to-output delay, the late one, so a hold check on the block's
+outputs reads the model up to 147 ps better than the flat block at SS and
+79 ps at FF. Hold at the neighbours' inputs must therefore be checked flat,
+with the block's netlist and parasitics.
+
+The top reads the model with these rules:
+
+* One corner a session, or one scene a corner, as the views were written.
+* The overlay's derates are already in the model's arcs. The top sets
+  ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0``
+  on the block's cell (``putian_qe``) after its global derates, so that the
+  clock-to-output arcs are not derated twice.
+* Clocks are propagated. The arcs hold the block's own clock latency from its
+  clock pin, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+  clock pin give the range of that latency.
+* The inputs' arcs were measured without an outside driver, so the top's own
+  driver and wire are timed once, by the top.
+
 Clocks
 ======
 
 ``clk_core`` runs at 800 MHz. It is the command clock of the LPDDR5-6400
 context memory, so the ``mem_`` port is synchronous to the memory controller
-and fills cross no clock domain. Every west and east port is timed on ``clk_core``
-as well, so the host interface and the transport engine drive and sample them
-on that clock. ``clk_ring`` runs at 100 MHz and is asynchronous to
+and fills cross no clock domain. Every west and east port is timed on
+``clk_core`` as well, so the host interface and the transport engine drive and
+sample them on that clock. ``clk_ring`` runs at 100 MHz and is asynchronous to
 ``clk_core``. Both enter at the south edge, ``clk_core`` in the middle.
 
 In scan shift mode both clocks run at 100 MHz with ``scan_en`` high. In
 functional mode ``scan_en`` must be held at 0.
 
+The clock latency from each clock pin to the block's registers is this, with
+the ``BUFx4_ASAP7_75t_R`` of the constraints driving the clock pin (views,
+flat netlist). The mean is the reference of every port budget, and it equals
+S7's (364.0 ps at SS, 274.9 ps at TT and 228.4 ps at FF for ``clk_core``,
+139.1, 104.9 and 88.1 ps for ``clk_ring``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - corner
+     - mean arrival
+     - earliest register
+     - latest register
+   * - ``clk_core``
+     - SS
+     - 364.0 ps
+     - 289.9 ps
+     - 438.4 ps
+   * - ``clk_core``
+     - FF
+     - 228.4 ps
+     - 178.5 ps
+     - 288.1 ps
+   * - ``clk_ring``
+     - SS
+     - 139.1 ps
+     - 122.2 ps
+     - 161.2 ps
+   * - ``clk_ring``
+     - FF
+     - 88.1 ps
+     - 76.5 ps
+     - 103.6 ps
+
+The timing models give the range without a driver on the clock pin, as
+``min_clock_tree_path`` and ``max_clock_tree_path``: 274.3 to 420.4 ps at SS,
+211.7 to 323.8 ps at TT and 172.0 to 280.8 ps at FF for ``clk_core``, and
+91.6 to 126.6, 75.9 to 102.3 and 65.7 to 91.5 ps for ``clk_ring``. The
+driver adds about 16 ps on ``clk_core`` and 31 ps on ``clk_ring`` at SS. The
+latest ``clk_core`` registers are the reset synchronizer's, which no port
+reaches. The port registers lie within 43.5 ps of the mean (S7, port skew).
+
+The top balances its own tree so that the neighbours' registers on each
+``clk_core`` interface are clocked at the block's mean arrival, that is
+364.0 ps after the edge at the block's ``clk_core`` pin at SS and 228.4 ps at
+FF. The top's tree follows the corner as the block's does only if it is built
+from the same kind of cells, so the balance is checked at both corners. The
+ring ports have 4 ns of budget, so ``clk_ring`` needs no balancing beyond the
+usual. The clock wire that reaches either clock pin is a trunk net and
+arrives on M7, the layer of the clock pins.
+
 Resets
 ======
 
 ``rst_core_n`` resets the core and ``rst_ring_n`` the ring node. Both are
-active low and may be asserted at any time, alone or together. Each must stay
-low for at least 8 ``clk_ring`` cycles (80 ns), and both clocks must run during
-the pulse, because the block's registers are reset synchronously behind the
-synchronizers.
+active low, asserted asynchronously and released through a synchronizer of
+their own clock. Each may be asserted at any time, alone or together, and a
+reset of one domain leaves the other running (see *putian-qe
+specification*, section Resets). Each must stay low for at least 8
+``clk_ring`` cycles (80 ns), and both clocks must run during the pulse,
+because the block's registers are reset synchronously behind the
+synchronizers. The reset pins need no timing against either clock. The block
+bounds its own wire from each reset pin to its synchronizer to 1250 ps.
 
 After ``rst_core_n`` rises, the block needs 4 ``clk_core`` cycles to leave
 reset and 256 cycles for the sweep that clears its memories. Its ports open at
-the 261st edge after the release. A neighbour should wait for ready
-rather than count cycles. For the next 4096 cycles the block issues no
-descriptor fetch and no fill.
+the 261st edge after the release. A neighbour should wait for ready rather
+than count cycles. For the next 4096 cycles the block issues no descriptor
+fetch and no fill.
 
 A core reset withdraws any valid that the block offers. The neighbour must not
 count a withdrawn offer as a transfer. The neighbours are not reset with the
-block, and the block does not expect them to be.
+block, and the block does not expect them to be. A ring reset alone leaves the
+core ports as they are. The effect on each port is tabled in *putian-qe
+interface*, section Resets at the ports.
 
 Return order and return time
 ============================
@@ -159,7 +504,113 @@ one.
 Power
 =====
 
-The block's supply pins are its M9 straps, and the chip grid connects to them.
-The block keeps its static IR drop within 3% of the supply on each rail,
-measured from those pins. The drop of the chip grid above the block is outside
-that figure, so the chip's own budget must leave room for it.
+The block's supply pins are its M9 straps: 9 for VDD and 9 for VSS, each
+1.6 um wide and running the full height from y 2.151 to 292.149 um, on a
+21.6 um pitch per net. VSS lies at x 3.36 um and every 21.6 um after it, VDD
+3.2 um to its east. Below them the block's own M8 straps (1.6 um, 21.6 um
+pitch per net, 14 for each net) run from west to east across the core, from
+x 3.29 to 187.01 um, and M8 carries nothing else. The
+chip grid joins the block by M9 straps laid on the block's pins, so each
+instance is placed on the chip's 21.6 um M9 grid with its straps aligned.
+
+The static IR drop inside the block, from its M9 pins, is this (S7, at TT with
+the workload's activity and the macro power of the specification):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - rail
+     - block's drop
+     - block's limit
+     - left for the chip grid in a 3% chip budget
+   * - VDD
+     - 1.77% (12.4 mV)
+     - 3%
+     - 1.23% (8.6 mV)
+   * - VSS
+     - 2.04% (14.3 mV)
+     - 3%
+     - 0.96% (6.7 mV)
+
+The chip grid's drop down to the block's pins adds to the block's own. If the
+chip holds 3% from its bumps to the cells, the grid above each instance may
+drop no more than the last column. The block's power at TT is 84.2 mW, of
+which the macros take 50.7 mW (S7).
+
+Scan
+====
+
+The block has 16 scan chains, stitched by location, each on one clock and
+without lockup latches. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Every scan flop is an ``SDFHx1`` with only an inverted
+output, so a chain with an odd number of flops delivers its data inverted
+(chain lengths from the final netlist of W2, shifted by ``make scan-shift``
+in S7's own checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - chains
+     - clock
+     - flops each
+     - data at ``scan_out``
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk_core``
+     - 1,845
+     - inverted
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk_core``
+     - 1,846
+     - as shifted in
+   * - 15
+     - ``clk_ring``
+     - 133
+     - inverted
+
+The chains hold 27,816 flops. The reset synchronizers are not scanned. A load
+takes 1,846 shift cycles, 18.5 us at 100 MHz. In mode ``shift`` both clocks
+run at 100 MHz with ``scan_en`` held high, and the scan ports have 40% of the
+10 ns period outside the block (4 ns), counted from the mean clock arrival.
+Shift timing has +5,031 ps of setup slack at SS and +14.1 ps of hold at SS and
++5.0 ps at FF (S7).
+
+Keep-outs and routing over the block
+====================================
+
+The LEF blocks M1 to M8 over the whole outline, so the top routes no signal
+and no supply across the block below M9. On M9 the block holds only its supply
+pins, on which the top lays its own straps of the same nets. The block needs
+no keep-out outside its outline. Its own cells stop at the core margin, 2.16 um
+inside the outline, and every shape it draws lies inside the outline. The top
+keeps its wires at the layers' spacing from the outline and leaves the M4
+tracks at the west and east edges and the M5 tracks at the north and south
+edges free where the pins stand. The west edge holds 4.6 pins per um, so the
+host interface's wires arrive in the pins' order and on M4, or change layer
+clear of the pins.
+
+What the views leave out
+========================
+
+* The timing models cover the functional mode only. ``scan_en`` has no arcs,
+  and scan shift must be timed with the flat netlist and the shift
+  constraints.
+* A clock-to-output arc holds the late delay only, so hold at the block's
+  outputs reads optimistic by up to 147 ps at SS and 79 ps at FF (see Timing
+  model).
+* The setup and hold arcs are scalars, found with an ideal input edge and no
+  outside load. The reset inputs carry their release check only, not the
+  block's bound of one period.
+* The models carry no power and no internal paths. The block's own timing is
+  signed off flat (S7).
+* The SRAM macros have a typical view only, which every corner uses under the
+  overlay's macro derates, so every figure of the models is an estimate.
+* The three parasitics files are one extraction, since the kit has one set of
+  rules. Coupling below 0.1 fF is grounded.
+* The LEF has no antenna figures, so nets into the block must be checked for
+  antennas at the top with the block's gate areas taken from the flat layout.
+* The GDS holds the fakeram and fakeregfile macros as empty cells, because
+  the kit has no layout for them. Their outlines and pins are in the kit's LEF.
+* The constraint views are written at SS and FF. The typical corner uses the
+  committed constraints with the overlay's typical derates.

@@ -7,8 +7,11 @@ FINAL := $(FLOW_BUILD)/final
 VIEWS := $(FLOW_BUILD)/views
 FINAL_DB := $(FINAL)/$(DESIGN).odb
 FINAL_GDS := $(FINAL)/$(DESIGN).gds
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+
+# The constraints are written by flow/mode_sdc.tcl, whose loader knows the slow and fast corners only.
+SDC_CORNERS := slow fast
 
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -18,18 +21,19 @@ OVERLAY := $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
 
 LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 LIBERTY_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/liberty_$(corner).sha)
-MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(SDC_CORNERS),$(mode)_$(corner)))
 SDC_VIEWS := $(foreach item,$(MODE_CORNERS),$(VIEWS)/$(DESIGN)_$(item).sdc)
 SDC_STAMPS := $(foreach item,$(MODE_CORNERS),$(VIEWS)/sdc_$(item).sha)
 
-.PHONY: finish gds lef liberty netlist spef sdc views finish-clean
+.PHONY: finish gds lef liberty netlist spef sdc views views-check views-check-fault views-timing finish-clean
 
 finish: $(FINAL_DB)
 gds: $(VIEWS)/$(DESIGN).gds
 lef: $(VIEWS)/$(DESIGN).lef
 liberty: $(LIBERTY_VIEWS)
 netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v
-spef: $(VIEWS)/$(DESIGN).spef
+spef: $(SPEF_VIEWS)
 sdc: $(SDC_VIEWS)
 views: gds lef liberty netlist spef sdc
 
@@ -50,6 +54,7 @@ $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_physical.v: $(FIN
 # The kit has no layout for the fakeram and fakeregfile macros: they stay empty cells, as in the stock flow.
 # A LEF that KLayout cannot find costs the cells or the vias with no more than a warning, so every warning
 # but the known one on DEF units fails the step.
+PYTHON_EXE ?= python3
 GDS_INPUTS := $(FINAL)/$(DESIGN).def $(KIT_LEFS) $(KIT_GDS) $(KIT)/KLayout/asap7.lyt \
   $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
 
@@ -90,18 +95,43 @@ $(VIEWS)/spef.sha: $(FINAL_DB) FORCE
 $(VIEWS)/$(DESIGN).spef: $(VIEWS)/spef.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 
+# The kit's extraction rules hold one process corner, so every corner's file is a link to the one extraction.
+$(SPEF_VIEWS): $(VIEWS)/$(DESIGN).spef
+	ln -f $< $@
+
+# TYPICAL KIT LIBERTY
+# The flow reads the slow and fast views (flow/flow.mk); the typical one serves the typical timing model.
+KIT_TYPICAL_LIBS := $(filter-out %_250407.lib.gz,$(sort $(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))))
+TYPICAL_LIBS := $(FLOW_BUILD)/lib/TT/unpacked
+
+$(FLOW_BUILD)/lib/TT/inputs.sha: FORCE
+	$(call stamp,$(KIT_TYPICAL_LIBS),lib typical)
+
+$(TYPICAL_LIBS): $(FLOW_BUILD)/lib/TT/inputs.sha
+	for file in $(KIT_TYPICAL_LIBS); do \
+	  name=$$(basename $$file .gz); \
+	  if [ "$${file%.gz}" != "$$file" ]; then zcat $$file > $(@D)/$$name; else cp $$file $(@D)/$$name; fi; \
+	done
+	cp $< $@
+
 # TIMING MODELS, ONE CORNER A SESSION
-# The model reads the functional constraints without their input drivers.
-$(VIEWS)/$(DESIGN)_model.sdc: constraints/$(DESIGN)_func.sdc
+# The model reads the functional constraints without port delays and input drivers, and with this build's
+# overlay. flow/timing_model.tcl writes the overlay's derates into the model's arcs.
+$(VIEWS)/$(DESIGN)_model.sdc: constraints/$(DESIGN)_func.sdc $(OVERLAY)
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -n set_driving_cell $@; then rm -f $@; echo "liberty: set_driving_cell left in $@"; exit 1; fi
+	sed -E -e '/^[[:space:]]*(set_driving_cell|set_input_delay|set_output_delay)[[:space:]]|at_mean_arrival/d' \
+	  -e 's|build/flow/overlay/putian_qe_overlay.tcl|$(OVERLAY)|' $< > $@
+	@if grep -nE 'set_driving_cell|set_input_delay|set_output_delay' $@; then rm -f $@; \
+	  echo "liberty: port delays or drivers left in $@"; exit 1; fi
+	@grep -qF 'source $(OVERLAY)' $@ || { rm -f $@; echo "liberty: $@ does not read $(OVERLAY)"; exit 1; }
 
 LIBERTY_INPUTS = $(FINAL_DB) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_model.sdc $(OVERLAY) \
-  flow/timing_model.tcl flow/load_one_corner.tcl flow/settings.tcl /opt/signoff/sdc.tcl
+  flow/timing_model.tcl flow/load_view_corner.tcl flow/settings.tcl /opt/signoff/sdc.tcl \
+  $(FLOW_BUILD)/lib/unpacked $(TYPICAL_LIBS)
 
 $(LIBERTY_STAMPS): $(VIEWS)/liberty_%.sha: $(FINAL_DB) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_model.sdc $(OVERLAY) \
-  $(FLOW_BUILD)/lib/unpacked FORCE
+  $(FLOW_BUILD)/lib/unpacked $(TYPICAL_LIBS) FORCE
 	$(call stamp,$(LIBERTY_INPUTS),liberty $*)
 
 $(LIBERTY_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/liberty_%.sha
@@ -118,12 +148,79 @@ $(SDC_VIEWS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/sdc_%.sha
 	$(FLOW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) -log $(@D)/sdc_$*.log flow/mode_sdc.tcl
 
+# VIEWS READ BACK
+# LEF and Liberty in OpenROAD (scripts/check_views.tcl) against the netlists and the pin order, then the GDS in
+# KLayout against the LEF outline and pins (scripts/check_views_gds.py). Arguments: LEF, report folder.
+VIEWS_CHECK_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).v \
+  $(VIEWS)/$(DESIGN)_physical.v
+views_check_run = mkdir -p $(2); rm -f $(2)/views.txt $(2)/lef_pins.tsv $(2)/lef_outline.txt; status=0; \
+  CHECK_VIEWS=$(VIEWS) CHECK_LEF=$(1) CHECK_OUT=$(2) $(OPENROAD) -log $(2)/views.log scripts/check_views.tcl \
+    > $(2)/views.out 2>&1 || { status=1; grep -E '^(Error|\[ERROR)' $(2)/views.out; }; \
+  $(PYTHON_EXE) scripts/check_views_gds.py --gds $(VIEWS)/$(DESIGN).gds --lyt $(KIT)/KLayout/asap7.lyt \
+    --pins $(2)/lef_pins.tsv --outline $(2)/lef_outline.txt --summary $(2)/views.txt > $(2)/gds.out 2>&1 \
+    || { status=1; grep -E 'Error|Traceback' $(2)/gds.out; }; \
+  cat $(2)/views.txt; if [ $$status -eq 0 ]; then echo "views-check: PASS"; else echo "views-check: FAIL"; fi; \
+  exit $$status
+
+views-check: $(VIEWS_CHECK_INPUTS)
+	@$(call views_check_run,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/check)
+
+# A copy of the LEF loses one pin. The LEF check must miss it against the netlist and the GDS check find its label
+# without a LEF pin.
+VIEWS_FAULT_PIN := tx_data[7]
+
+views-check-fault: $(VIEWS_CHECK_INPUTS)
+	@mkdir -p $(VIEWS)/check_fault
+	awk -v pin='$(VIEWS_FAULT_PIN)' '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } \
+	  skip && $$1 == "END" && $$2 == pin { skip = 0 }' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/check_fault/$(DESIGN).lef
+	@test $$(grep -c '^  PIN ' $(VIEWS)/check_fault/$(DESIGN).lef) -eq $$(($$(grep -c '^  PIN ' $(VIEWS)/$(DESIGN).lef) - 1)) \
+	  || { echo "views-check-fault: the copy did not lose exactly one pin"; exit 1; }
+	@if ( $(call views_check_run,$(VIEWS)/check_fault/$(DESIGN).lef,$(VIEWS)/check_fault) ) \
+	    > $(VIEWS)/check_fault/check.log 2>&1; then \
+	  cat $(VIEWS)/check_fault/check.log; echo "views-check-fault: the LEF without $(VIEWS_FAULT_PIN) passed"; exit 1; fi
+	@for item in lef_ports gds_pins; do grep "^FAIL $$item:" $(VIEWS)/check_fault/check.log | grep -qF '$(VIEWS_FAULT_PIN)' \
+	  || { cat $(VIEWS)/check_fault/check.log; echo "views-check-fault: no $$item failure naming $(VIEWS_FAULT_PIN)"; exit 1; }; done
+	@grep "^FAIL" $(VIEWS)/check_fault/check.log
+	@echo "views-check-fault: failed as expected"
+
+# MODEL AGAINST FLAT TIMING
+# At SS and FF, sta times the block's Liberty cell in a top of its own and the flat netlist with its parasitics,
+# both with the functional port budgets counted from the clock edge at the port, and reports the largest
+# difference in port slack (scripts/model_timing.tcl). A third session times the flat block against its own
+# constraints for the port budgets and clock latency. Each session takes about two minutes on one core.
+TIMING_CORNERS := slow fast
+TIMING_OUT := $(VIEWS)/timing
+TIMING_RUN = TIMING_VIEWS=$(VIEWS) TIMING_OUT=$(TIMING_OUT) FLOW_LIBS=$(FLOW_BUILD)/lib
+
+$(TIMING_OUT)/$(DESIGN)_plain.sdc: constraints/$(DESIGN)_func.sdc $(OVERLAY)
+	@mkdir -p $(@D)
+	sed -e '/at_mean_arrival/d' -e 's/{\*}$$core_outside/-clock clk_core/' -e 's/{\*}$$ring_outside/-clock clk_ring/' \
+	  -e 's|build/flow/overlay/putian_qe_overlay.tcl|$(OVERLAY)|' $< > $@
+	@if grep -n 'outside' $@ | grep -v '^[0-9]*:#'; then rm -f $@; echo "views-timing: a budget kept its reference"; exit 1; fi
+
+$(TIMING_OUT)/$(DESIGN)_budget.sdc: constraints/$(DESIGN)_func.sdc $(OVERLAY)
+	@mkdir -p $(@D)
+	sed -e 's|build/flow/overlay/putian_qe_overlay.tcl|$(OVERLAY)|' $< > $@
+
+views-timing: $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(VIEWS)/$(DESIGN).v $(TIMING_OUT)/$(DESIGN)_plain.sdc \
+  $(TIMING_OUT)/$(DESIGN)_budget.sdc
+	@for corner in $(TIMING_CORNERS); do \
+	  for side in budget flat model; do \
+	    sdc=$(TIMING_OUT)/$(DESIGN)_plain.sdc; if [ $$side = budget ]; then sdc=$(TIMING_OUT)/$(DESIGN)_budget.sdc; fi; \
+	    $(TIMING_RUN) TIMING_SIDE=$$side TIMING_SDC=$$sdc VIEW_CORNER=$$corner \
+	      sta -no_init -no_splash -exit scripts/model_timing.tcl > $(TIMING_OUT)/$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(TIMING_OUT)/$${side}_$$corner.log; echo "views-timing: $$side at $$corner failed"; exit 1; }; \
+	  done; \
+	done
+	@cat $(foreach corner,$(TIMING_CORNERS),$(TIMING_OUT)/budget_$(corner).txt $(TIMING_OUT)/compare_$(corner).txt)
+
 finish-clean:
 	rm -rf $(FINAL) $(VIEWS)
 
 # LAYOUT PICTURE
-# runs/layout.png, drawn from the final GDS by scripts/layout_picture.py (KLayout's Python module).
-PYTHON_EXE ?= python3
+# Macros, standard-cell rows, pins and the clock trunk nets, read from the final database by
+# scripts/layout_picture.py in OpenROAD's Python and drawn with KLayout's module.
+LAYOUT_PICTURE ?= runs/layout.png
 .PHONY: layout-picture
-layout-picture: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) runs/layout.png
+layout-picture: $(FINAL_DB)
+	openroad -no_init -no_splash -exit -python scripts/layout_picture.py $(FINAL_DB) $(LAYOUT_PICTURE)
