@@ -9,8 +9,12 @@ all: views
 
 # FUNCTION
 # Lock, design rules and every testbench run on the RTL.
+# SIGNOFF_JOBS, when set, caps the cores that signoff takes.
+SIGNOFF_JOBS ?=
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --out $(BUILD)/signoff/function
 
 # PROTOCOL MODELS
 # Run outside CI; each model is bounded to five minutes.
@@ -18,7 +22,7 @@ model:
 	$(MAKE) -C models
 
 # FOUR-STATE SIMULATION
-# Icarus cannot read every RTL file yet, so the elaborated form (Yosys read_slang and proc) stands in.
+# Of the RTL in Icarus; fourstate-elaborated simulates the design as Yosys elaborates it (read_slang and proc).
 fourstate:
 	BUILD=$(BUILD)/fourstate sh tests/fourstate/run.sh
 
@@ -55,26 +59,38 @@ include flow/flow.mk
 include flow/finish.mk
 include flow/checks.mk
 include tests/scan/scan.mk
+include tests/mutants/mutants.mk
 
 # OWN CHECKS
 # What the sign-off command does not judge: floorplan and scan order, clock wire by layer, core skew, SLVT
-# share, the scan shift simulation and the four-state simulation, each with its planted faults.
+# share, the scan shift simulation, the four-state simulation, the hand-off views read back and the proof of
+# the fetch table's surviving mutant, each with its planted faults. The skew check reads the parasitics that
+# the sign-off command extracted, so it follows a sign-off run.
 OWN_CHECKS := floorplan-check floorplan-check-fault clock-layers skew-check slvt-check checks-fault \
-  scan-shift scan-shift-fault fourstate-elaborated fourstate-netlist fourstate-netlist-fault
+  scan-shift scan-shift-fault fourstate fourstate-netlist fourstate-netlist-fault views-check views-check-fault \
+  mutant-proof mutant-proof-fault
 
 own-checks: finish
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # SIGN-OFF
-# The whole level from a clean checkout: the flow to GDS, the hand-off views, the own checks and the
-# sign-off command in every mode and corner. It runs outside CI.
+# The whole level from a clean checkout: the flow to GDS, the hand-off views, the sign-off command in every mode
+# and corner, and the own checks. It runs outside CI.
 signoff: views
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; exit $$status
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CI
-ci: function place floorplan-check floorplan-check-fault early
+# The function group runs beside the flow and leaves it three cores, because global placement spends most of
+# its time in single-threaded buffering. The floorplan check, its planted faults and the early sign-off then
+# run side by side on the placed database. Every part runs to its end, and any failure fails CI.
+CI_JOBS ?= 5
+CI_SIGNOFF_JOBS ?= $(shell cores=$$(nproc); echo $$((cores > 4 ? cores - 3 : 1)))
+
+ci:
+	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	  function place floorplan-check floorplan-check-fault early
 
 clean:
 	rm -rf $(BUILD)/*
