@@ -455,14 +455,6 @@ buffers to the inputs of the leaf drivers and clock gates. Every trunk net is
 routed on M6 and M7 only, with double width and double spacing, apart from the
 vias down to cell pins. Leaf nets may use any signal layer.
 
-``clk_core`` enters at the middle of the south edge. The tree builder lays an
-H-tree from the root with the same number of levels on gated and free branches
-(``clock_tree_synthesis -balance_levels``), with leaf clusters of its own
-choosing and no dummy loads. Every clock gate drives a subtree of its own below
-it. Macro clock pins are taken off the clock net before the tree is built and
-each gets a BUFx12f leaf driver beside the pin, fed from the input net of the
-nearest register leaf driver, so there is no separate macro tree. A net that
-drives both tree cells and sinks is split by a buffer ahead of the sinks.
 Every trunk net carries the non-default rule ``clock_trunk`` on M6 and M7, and
 global routing holds trunk nets to M6 and M7. The rule is at least double width
 and double spacing: M6 and M7 allow only the widths of their width table
@@ -472,39 +464,134 @@ gives a wire that wide (0.064 um wires broke the width rules at 1,542 places in
 *Run S2*). Each clock port pin is widened to the rule's width, so that the trunk
 wire meets it in a rectangle.
 
-The plan's own trunk (16 tap buffers and one gate per leaf cluster, each gate a
-leaf driver) was tried and given up for this pass. Split gates put each enable
-on up to 26 gates across the die and made 510 enables late, and gates hung
-beside the leaf drivers overloaded those drivers' input nets (*Runs C1 to C6:
-the first clock trees*). The departure is open.
+Clock tree
+----------
 
-``clk_ring`` has a small tree of its own at the south edge, with its trunk nets
-also on M6 and M7.
+``clk_core`` enters at the middle of the south edge. Every register and macro
+clock pin of ``clk_core`` sits exactly eight tree cells below the port, gated
+or not:
 
-Sizes
------
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
 
-The block has about 7,900 flops (estimate from the cell budget) and 15 macro
-clock pins. A leaf driver can drive about 30 sinks within the 60 ps transition
-limit of the overlay (0.45 fF per flop clock pin in the kit's Liberty, so
-13 fF for 30 pins plus the local wire, estimate). 7,900 sinks over about 500 leaf
-drivers is 16 sinks a driver on average. The headroom up to 30 covers the gate
-clusters that are not full and lets a driver take the sinks nearest to it.
+   * - stage
+     - cells
+     - placement and load
+   * - root
+     - 1
+     - beside the port; drives the wire to the centre of the core
+   * - centre, halves, quadrants
+     - 1, 2, 4
+     - H-tree: the centre drives the middles of the west and east halves, each
+       half its two quadrants, at equal wire length
+   * - sixteenths
+     - 16
+     - each quadrant drives the middles of its four sixteenths (H shape)
+   * - taps
+     - 64 at most
+     - each sixteenth drives the middles of its four tap regions, an 8 by 8 grid
+       of 24 um by 36 um; a region without leaf drivers has no tap
+   * - distribution
+     - about 290
+     - each tap drives four distribution buffers, more where its region holds
+       more than 40 leaf drivers, each placed among its group
+   * - leaf
+     - about 2,200
+     - a clock gate for gated registers or a leaf buffer for free ones, each
+       driving at most 24 registers within 30 um of half-perimeter
+       (about 20 fF)
 
-The core skew target at the registers is 80 ps. We share it out as 30 ps for
-the H-tree and taps, 30 ps for the distribution below the taps and 20 ps for
-the leaf nets. Registers on port paths are held within 30 ps of the mean clock
-arrival, because the port budgets count from the mean arrival.
+A clock gate is a leaf driver. The registers behind one enable are cut into
+leaf clusters by location, and each cluster gets its own copy of the gate with
+the same enable and test enable, placed among its registers. Free registers
+are cut into clusters over the whole core, each with a leaf buffer. A gated and
+a free register of one neighbourhood therefore share every trunk cell down to
+their distribution buffer and differ only in the leaf driver. Each macro clock
+pin gets a leaf buffer of its own 8 um outside the macro's pin edge, on the
+tree like every other leaf driver. The tree is built by script
+(flow/clock_tree.tcl), not by the tree builder: its own tree over the same
+leaf drivers gave 79.9 ps of core skew at SS on placement parasitics, against
+33.4 ps for this one (*Clock tree trials C11 to C19*).
+``clk_ring`` keeps a small tree of the tree builder's own near the south pins,
+with its trunk nets also on M6 and M7.
 
-The trunk needs tracks on M6 and M7 before any bus is given those layers. The
-H-tree to 16 taps in a core of 155 um by 232 um is about 930 um of wire, the
-root about 120 um, and the distribution below the taps about 300 um a tap
-(estimates from the outline and the tap regions of 39 um by 58 um), about
-5.9 mm in all. A wire of double width and double spacing takes three tracks,
-so the trunk uses about 18 mm of track against about 1,120 mm of M6 and M7
-track in the core, under 2%. About 500 via stacks from the trunk to the leaf
-drivers and the M5 to M8 power vias are counted on top. The density is highest
-along the H-tree's centre lines, where the corridor's buses must leave room.
+Delay matching
+--------------
+
+A clock gate and a buffer of the kit's SLVT flavour have nearly the same delay
+at the same load: at SS with 10 fF an ICGx4 takes 30.0 ps and a BUFx5
+31.6 ps, at FF 17.8 and 19.4 ps. Each level is sized from the kit's delay
+tables (scripts/clock_cells.py) so that every cell of the level meets one delay
+at its load: the delay that the 98th percentile of the level's loads reaches
+with its fastest cell, about 35 ps for leaves, 27 ps for distribution buffers
+and 30 ps for taps at SS. A lighter load takes a weaker size or a slower
+flavour (LVT, RVT) rather than a cell added in series, and no output slew may
+pass 42 ps in the tables, which leaves 18 ps to the 60 ps limit for the wire. The
+tables miss what the wire and the input slews add, so each level is then tuned
+once on the timer, from the taps down, with placement parasitics.
+
+Skew and latency
+----------------
+
+Core skew is the largest difference in rising clock arrival between any two
+register or macro clock pins of ``clk_core``, gated ones included, at SS and at
+FF, with propagated clocks and no OCV or aging derate, on the parasitics that
+sign-off extracts from the routed layout. OCV and aging are judged in setup and
+hold. The target is 80 ps at each corner. The related-pair skew that
+``report_clock_skew`` gives with the overlay's derates and pessimism removal is
+reported beside it and is not judged.
+
+Latency at SS is about 8 cells of 25 to 35 ps plus the wire, about 300 ps at
+the registers. We share the 80 ps out by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - stage
+     - budget
+     - what spreads it
+   * - root to the sixteenths
+     - 5 ps
+     - symmetric wire and equal loads; legalisation moves a cell by a few um
+   * - sixteenths to the taps
+     - 10 ps
+     - tap regions without leaf drivers leave a sixteenth with fewer loads
+   * - taps
+     - 10 ps
+     - number and spread of distribution buffers
+   * - distribution
+     - 15 ps
+     - group size and spread
+   * - leaf drivers
+     - 20 ps
+     - cluster size, from one register to 24; gate against buffer
+   * - routed against placement parasitics
+     - 20 ps
+     - leaf wire on M2 and M3, trunk wire on M6 and M7
+
+Registers on port paths are held within 30 ps of the mean clock arrival,
+because the port budgets count from the mean arrival. This holds with the
+whole tree inside 80 ps only if the port registers do not sit at its ends,
+which the skew check reports.
+
+Trunk wire and tracks
+---------------------
+
+The trunk has about 350 nets, each a few tens of um long. The H-tree from the
+root to the taps in a core of 193 um by 290 um is about 2.8 mm of wire (root
+145 um, centre 96 um, halves 290 um, quadrants 770 um, sixteenths
+1,540 um), the tap nets about 60 um each (3.4 mm for 57 taps) and the
+distribution nets about 50 um each (about 15 mm), about 21 mm in all. A wire
+of the trunk rule takes three tracks, so the trunk uses about 64 mm of M6 and
+M7 track against about 1,120 mm in the core, under 6%. The worst crossing is
+the corridor between the bank rows, where the 512-bit work request bus runs
+west to east on M4 and M6: a north-south cut through the corridor meets the
+two half-to-quadrant bars, the sixteenth and tap nets of the corridor's tap
+regions and their distribution nets, about 30 trunk wires, 90 of the 937 M6
+tracks that the corridor's 60 um give. About 2,200 via stacks from the trunk
+to the leaf drivers' pins and the M5 to M8 power vias come on top.
 
 Resets
 ======

@@ -10,8 +10,11 @@ CHECK_OPENROAD := openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 SKEW_LIMIT_PS := 80
 SLVT_LIMIT_PCT := 32
 
-# An extracted SPEF may stand in for the skew check's placement estimate (SKEW_SPEF=build/flow/views/putian_qe.spef).
-SKEW_SPEF ?=
+# The skew check reads the parasitics that sign-off extracted from the routed layout, one SPEF a corner, so
+# make signoff runs the sign-off command ahead of the own checks. SKEW_ESTIMATE=1 reads placement parasitics
+# instead, for the tree stage, and is never judged.
+SKEW_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+SKEW_ESTIMATE ?= 0
 
 .PHONY: checks clock-layers skew-check slvt-check checks-fault
 
@@ -21,8 +24,10 @@ checks: clock-layers skew-check slvt-check
 clock_layers_run = mkdir -p $(2) && CHECK_DB=$(1) CHECK_OUT=$(2) \
   $(CHECK_OPENROAD) -log $(2)/clock_layers.log scripts/clock_layers.tcl
 skew_run = mkdir -p $(2) && status=0 && for corner in slow fast; do \
-  FLOW_LIBS=$(FLOW_BUILD)/lib CHECK_DB=$(1) CHECK_OUT=$(2) SKEW_CORNER=$$corner SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
-  SKEW_SPEF=$(SKEW_SPEF) $(CHECK_OPENROAD) -log $(2)/skew_$$corner.log scripts/check_skew.tcl || status=1; done; \
+  spef=$(SKEW_SPEF_DIR)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+  FLOW_LIBS=$(FLOW_BUILD)/lib FLOW_OVERLAY=$(FLOW_BUILD)/overlay/putian_qe_overlay.tcl CHECK_DB=$(1) CHECK_OUT=$(2) \
+  SKEW_CORNER=$$corner SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_SPEF=$$spef SKEW_ESTIMATE=$(SKEW_ESTIMATE) \
+  $(CHECK_OPENROAD) -log $(2)/skew_$$corner.log scripts/check_skew.tcl || status=1; done; \
   cat $(2)/skew_slow.txt $(2)/skew_fast.txt 2> /dev/null; exit $$status
 slvt_run = mkdir -p $(2) && $(CHECK_OPENROAD) -python scripts/check_slvt.py --db $(1) --limit-pct $(SLVT_LIMIT_PCT) \
   --out $(2)
@@ -67,8 +72,8 @@ checks-fault:
 	$(need_db)
 	@mkdir -p $(CHECK_FAULTS)
 	$(call plant_and_check,clock_layer,clock_layers_run,routed trunk_rule trunk_layers)
-	$(call plant_and_check,skew,skew_run,setup_slow setup_fast)
-	@for corner in slow fast; do grep -q -F -f $(CHECK_FAULTS)/skew_pins.txt $(CHECK_FAULTS)/skew/skew_setup_$$corner.rpt || { \
-	  echo "checks-fault: the worst $$corner setup pair does not end on the weakened leaf"; exit 1; }; done
+	$(call plant_and_check,skew,skew_run,spread_slow spread_fast)
+	@for corner in slow fast; do grep '^Latest:' $(CHECK_FAULTS)/skew/skew_$$corner.txt | grep -q -F -f $(CHECK_FAULTS)/skew_pins.txt || { \
+	  echo "checks-fault: the latest $$corner clock pin is not on the weakened leaf"; exit 1; }; done
 	$(call plant_and_check,slvt,slvt_run,slvt_share)
 	@echo "checks-fault: every check failed as expected"

@@ -183,42 +183,6 @@ proc report_stage {out} {
   save_image -width 600 $out/layout.png
 }
 
-# Tree cells that drive a leaf net below a root, ahead of any clock gate, with their input nets.
-proc leaf_drivers {root} {
-  set drivers {}
-  foreach leaf [clock_leaf_nets $root 0] {
-    foreach iterm [$leaf getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![is_tree_master [$inst getMaster]] || [is_gate_master [$inst getMaster]]} continue
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend drivers [list $inst [$input getNet] $leaf]
-        }
-      }
-    }
-  }
-  return $drivers
-}
-
-# The entry of a list from leaf_drivers whose instance lies nearest to a pin.
-proc nearest_leaf_driver {drivers iterm} {
-  set box [$iterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach driver $drivers {
-    set location [[lindex $driver 0] getLocation]
-    set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-
 # CLOCK PORT PINS
 # A clock port's net is a trunk net with the trunk rule, and its wire met the narrower pin in a shape that is
 # not a rectangle (Rect Only on M7 at both clock pins, run R4). Each such pin is widened to the rule's width

@@ -1,4 +1,4 @@
-# CLOCK TREES AND REPAIR WITH PROPAGATED CLOCKS
+# CLOCK TREES
 source flow/load_corners.tcl
 read_db $build/place/$design.odb
 set_parasitics
@@ -6,69 +6,45 @@ read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
 source $build/overlay/clock_trunk.tcl
 source flow/clock_nets.tcl
-source flow/hold_mend.tcl
+source flow/clock_leaves.tcl
+source flow/clock_tree.tcl
 set block [ord::get_db_block]
 set out $build/cts
 set_flow_dont_use
 
-# MACRO CLOCK PINS OFF THE TREE
-# The tree builder would put the macros on a tree of their own, clocked well before the registers that
-# they talk to. Their clock pins leave the clock net here and join the nearest register leaf after the tree.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set lib_pin [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
-    if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_clock]} continue
-    lappend macro_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+# LEAVES (flow/clock_leaves.tcl)
+# Clusters of at most 24 registers within 30 um of half-perimeter, about 20 fF at most.
+set root [[$block findBTerm clk_core] getNet]
+build_clock_leaves $root 24 30 BUFx8_ASAP7_75t_SL
 
-# TREES
-# Clock wires are estimated on M5, between the trunk layers and the leaf layers. The tree cells are SLVT: on the
-# placed database of run P5 the tree alone had 115.8 ps of skew at SS and at most 436 ps of latency, against
-# 143.5 and 510 with LVT cells (record C7). They are about 4,200 cells, well inside the SLVT share.
-# Dummy loads are left out: an inverter hung on a leaf net would make it a trunk net by the layer rule.
+# CORE TREE (flow/clock_tree.tcl)
+# Each tap drives four distribution buffers, or one for each leaf driver of a region with fewer.
+build_core_tree $root 4
+
+# RING TREE
+# The ring node's registers lie near the south pins; the tree builder serves them.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
+  -clk_nets [[[$block findBTerm clk_ring] getNet] getName] \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
-  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
+detailed_placement
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin gets a leaf driver of its own beside the pin, fed from the input net of the nearest
-# register leaf driver, so that the macro is clocked with the registers around it.
-set drivers {}
-set index 0
-foreach item $macro_clock_pins {
-  lassign $item iterm root_name
-  if {![dict exists $drivers $root_name]} {
-    dict set drivers $root_name [leaf_drivers [$block findNet $root_name]]
-  }
-  lassign [nearest_leaf_driver [dict get $drivers $root_name] $iterm] driver distance
-  if {$driver eq ""} {
-    error "cts: no leaf driver of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set input_net [lindex $driver 1]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] macro_clock_driver_$index]
-  set net [odb::dbNet_create $block macro_clock_leaf_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr index
-}
+# SIZES (flow/clock_tree.tcl)
+source $build/lib/clock_cells.tcl
+size_core_tree $root
+detailed_placement
+
+# TUNING ON THE TIMER (flow/clock_tree.tcl)
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+tune_core_tree $root 3
 detailed_placement
 
 # TRUNK AND LEAF NETS
@@ -78,38 +54,8 @@ split_mixed_clock_nets BUFx8_ASAP7_75t_SL
 set trunks [mark_clock_trunks clock_trunk]
 puts "cts: [llength $trunks] trunk nets get the rule clock_trunk"
 
-# REPAIR WITH THE TREE BUILT
-set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# The first repair after these edits stopped with signal 11 in a single session (a stale pin in the timer, run
+# C9), so repair runs in a session of its own (flow/cts_repair.tcl).
 file mkdir $out
-report_clock_skew -setup -digits 1 > $out/skew_before_repair.txt
-report_worst_slack -max -digits 1 >> $out/skew_before_repair.txt
-report_worst_slack -min -digits 1 >> $out/skew_before_repair.txt
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
-# Hold margin: 10 ps for the fast corner's lower early derate, which the session does not load.
-# Hold repair may use the kit's delay cells, which the general bar on *xp* cells would hide. About one scan
-# shift path in two needs a hold buffer at the fast corner, so the buffer budget is set above the default.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 78
-# On the old tree database this left 1,050 endpoints under the margin and the mend added 1,096 delay cells
-# in three rounds: hold then +20.9 ps at SS and +5.6 ps at FF, setup unchanged (record C7).
-mend_hold 10 4 HB4xp67_ASAP7_75t_L 150 {estimate_parasitics -placement}
-# The delay cells are weak drivers: their slews are repaired before the cells are legalized.
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
 connect_supplies
-write_db $out/$design.odb
-
-# REPORTS
-report_stage $out
+write_db $out/tree.odb

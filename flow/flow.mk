@@ -62,6 +62,16 @@ $(FLOW_BUILD)/lib/unpacked: $(FLOW_BUILD)/lib/inputs.sha
 	done
 	cp $< $@
 
+# CLOCK CELL DELAYS
+# Delay and slew tables of the clock tree's cells (scripts/clock_cells.py), from which the tree stage sizes them.
+CLOCK_CELLS := $(FLOW_BUILD)/lib/clock_cells.tcl
+
+$(FLOW_BUILD)/lib/clock_cells.sha: $(FLOW_BUILD)/lib/unpacked FORCE
+	$(call stamp,scripts/clock_cells.py $(FLOW_BUILD)/lib/unpacked,clock_cells)
+
+$(CLOCK_CELLS): $(FLOW_BUILD)/lib/clock_cells.sha
+	python3 scripts/clock_cells.py --libs $(FLOW_BUILD)/lib --out $@
+
 # LONG-LIFE OVERLAY
 OVERLAY_INPUTS := scripts/overlay.py $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
@@ -149,16 +159,19 @@ $(PLACED_DB): $(FLOW_BUILD)/place/inputs.sha
 	@cat $(@D)/summary.txt
 
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
+# The trees in one session (flow/cts.tcl, with flow/clock_leaves.tcl and flow/clock_tree.tcl), repair in another.
 LATE_COMMON := flow/settings.tcl flow/load_corners.tcl flow/clock_nets.tcl flow/hold_mend.tcl
-CTS_INPUTS := $(PLACED_DB) flow/cts.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+CTS_INPUTS := $(PLACED_DB) flow/cts.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_tree.tcl $(CLOCK_CELLS) \
+  $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(FLOW_BUILD)/overlay/clock_trunk.tcl
 
-$(FLOW_BUILD)/cts/inputs.sha: $(PLACED_DB) $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl FORCE
+$(FLOW_BUILD)/cts/inputs.sha: $(PLACED_DB) $(CLOCK_CELLS) $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl FORCE
 	$(call stamp,$(CTS_INPUTS),cts)
 
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha
 	@mkdir -p $(@D)
-	$(FLOW_ENV) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/tree.log flow/cts.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(@D)/cts.log flow/cts_repair.tcl
 	@cat $(@D)/summary.txt
 
 # GLOBAL ROUTE
@@ -242,21 +255,6 @@ floorplan-check-fault: $(PLACED_DB)
 	    echo "floorplan-check-fault: no $$item failure"; exit 1; }; done
 	@grep FAIL $(FLOW_BUILD)/fault/check.log
 	@echo "floorplan-check-fault: failed as expected"
-
-# TRIAL: CLOCK GATES AT THE LEAVES (runs C9 and C10; not part of the flow)
-# The tree stage with every clock gate cut into leaf clusters (flow/gate_clusters.tcl), in two sessions, from
-# the placed database into build/flow/trial_cts_gates_GATE_UP. GATE_UP=0 hangs each gate on its stand-in's leaf
-# net, GATE_UP=1 beside the stand-in's leaf driver. Then, for the core skew:
-#   make skew-check CHECK_DB=build/flow/trial_cts_gates_0/putian_qe.odb CHECKS_BUILD=build/flow/trial_cts_gates_0/checks
-GATE_UP ?= 0
-.PHONY: trial-cts-gates
-trial-cts-gates: $(PLACED_DB) $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
-	@mkdir -p $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)
-	$(FLOW_ENV) GATE_UP=$(GATE_UP) $(OPENROAD) -log $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)/tree.log \
-	  flow/trial_cts_gates_tree.tcl
-	$(FLOW_ENV) GATE_UP=$(GATE_UP) $(OPENROAD) -log $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)/repair.log \
-	  flow/trial_cts_gates_repair.tcl
-	@cat $(FLOW_BUILD)/trial_cts_gates_$(GATE_UP)/summary.txt
 
 # EARLY SIGN-OFF
 early: $(PLACED_DB)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_nets.tcl
 set libs $::env(FLOW_LIBS)
 set out $::env(CHECK_OUT)
 set limit $::env(SKEW_LIMIT_PS)
@@ -6,7 +7,6 @@ set corner $::env(SKEW_CORNER)
 file mkdir $out
 
 # TECHNOLOGY AND ONE CORNER
-# One corner a session, as for the flow's timing views, with the thread count left at the command line's.
 read_lef $tech_lef
 foreach flavour $repair_flavours {
   read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -28,9 +28,9 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 
 # CLOCK GATE ENABLES
-# report_clock_skew takes every setup and hold check, and a clock gate's enable check sits above its own leaf.
-# The gates' enable and test pins are disconnected in this session only, so that register and macro clock pins
-# alone are compared. The database is not written.
+# A clock gate's enable check makes its clock pin a register clock pin for the timer. The gates' enable and test
+# pins are disconnected in this session only, so that register and macro clock pins alone are compared. The
+# database is not written.
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -43,80 +43,84 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # PARASITICS
-# An extracted SPEF when given; otherwise placement estimates, with clock wire at M5's figures as in the flow.
+# The SPEF extracted from the routed layout is judged. Placement estimates serve the tree stage's own reading
+# (SKEW_ESTIMATE=1) and are never judged.
 source $kit/setRC.tcl
-set_wire_rc -clock -layer M5
-if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
-  read_spef $::env(SKEW_SPEF)
-  set parasitics "SPEF $::env(SKEW_SPEF)"
-} else {
+set estimate [expr {[info exists ::env(SKEW_ESTIMATE)] && $::env(SKEW_ESTIMATE) eq "1"}]
+if {$estimate} {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimate_parasitics -placement, clock wire at M5"
+  set parasitics "estimate_parasitics -placement, clock wire at M5 (an estimate, not judged)"
+} else {
+  set spef $::env(SKEW_SPEF)
+  if {$spef eq "" || ![file exists $spef]} {
+    puts "FAIL spread_$corner: no extracted SPEF ($spef)"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics "SPEF $spef"
 }
 
-# SKEW
-# report_clock_skew adds the clock uncertainty to its figure; the check takes the figure without it.
+# CORE SKEW
+# The largest difference in rising clock arrival between any two register or macro clock pins of clk_core, with
+# propagated clocks and no OCV or aging derate.
+unset_timing_derate
+set arrivals {}
+set unclocked {}
+foreach net [clock_leaf_nets [[[ord::get_db_block] findBTerm clk_core] getNet] 1] {
+  foreach iterm [lindex [clock_net_loads $net] 1] {
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![string is double -strict $arrival]} {
+      lappend unclocked $name
+      continue
+    }
+    lappend arrivals [list $name $arrival]
+  }
+}
+set sorted [lsort -real -index 1 $arrivals]
+lassign [lindex $sorted 0] earliest_pin earliest
+lassign [lindex $sorted end] latest_pin latest
+set spread [expr {$latest - $earliest}]
+
+# REFERENCE FIGURES
+# The related-pair skew with the overlay's derates and pessimism removal, and the latency range, as the timer
+# reports them; neither is judged.
+source $::env(FLOW_OVERLAY)
 report_clock_skew -setup -digits 1 > $out/skew_setup_$corner.rpt
 report_clock_skew -hold -digits 1 > $out/skew_hold_$corner.rpt
+unset_timing_derate
 report_clock_latency -digits 1 > $out/latency_$corner.rpt
 
-set failures {}
+set ok [expr {[llength $arrivals] > 0 && [llength $unclocked] == 0 && $spread <= $limit}]
 set summary [open $out/skew_$corner.txt w]
-puts $summary "Clock skew of clk_core at the $corner corner, read from $::env(CHECK_DB) by scripts/check_skew.tcl."
-puts $summary "Parasitics: $parasitics. Propagated clocks, overlay derates, CRPR applied, enable checks of $gates clock gates left out."
+puts $summary "Core skew of clk_core at the $corner corner, read from $::env(CHECK_DB) by scripts/check_skew.tcl."
+puts $summary "Parasitics: $parasitics. Propagated clocks, no OCV or aging derate, register and macro clock pins\
+  ($gates clock gates' enable checks left out)."
 puts $summary ""
-puts $summary "| corner | check | launch latency ps | capture latency ps | CRPR ps | skew ps | limit ps | result |"
-puts $summary "|---|---|---|---|---|---|---|---|"
-foreach check {setup hold} {
-  set file [open $out/skew_${check}_$corner.rpt]
-  set inside 0
-  set figures {}
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Clock (\S+)} $line -> clock]} {
-      set inside [expr {$clock eq "clk_core"}]
-    } elseif {$inside && [regexp {^\s*(-?[0-9.]+)\s+(source latency|target latency|clock uncertainty|CRPR|setup skew|hold skew)} $line -> value name]} {
-      dict set figures $name $value
-    }
-  }
-  close $file
-  if {![dict exists $figures "$check skew"]} {
-    lappend failures ${check}_$corner
-    puts $summary "| $corner | $check | - | - | - | - | $limit | FAIL, no clk_core skew reported |"
-    puts "FAIL ${check}_$corner: report_clock_skew gave no figure for clk_core"
-    continue
-  }
-  if {![dict exists $figures "clock uncertainty"]} {
-    dict set figures "clock uncertainty" 0.0
-  }
-  set skew [expr {[dict get $figures "$check skew"] - [dict get $figures "clock uncertainty"]}]
-  set ok [expr {abs($skew) <= $limit}]
-  if {!$ok} {
-    lappend failures ${check}_$corner
-  }
-  puts $summary [format "| %s | %s | %.1f | %.1f | %.1f | %.1f | %s | %s |" $corner $check \
-    [dict get $figures "source latency"] [expr {-[dict get $figures "target latency"]}] \
-    [dict get $figures CRPR] $skew $limit [expr {$ok ? "PASS" : "FAIL"}]]
-  puts [format "%s %s_%s: clk_core skew %.1f ps, limit %s ps" [expr {$ok ? "PASS" : "FAIL"}] $check $corner $skew $limit]
+puts $summary "| corner | clock pins | earliest ps | latest ps | skew ps | limit ps | result |"
+puts $summary "|---|---|---|---|---|---|---|"
+set verdict [expr {$estimate ? "estimate, not judged" : ($ok ? "PASS" : "FAIL")}]
+puts $summary [format "| %s | %d | %.1f | %.1f | %.1f | %s | %s |" $corner [llength $arrivals] $earliest $latest \
+  $spread $limit $verdict]
+puts $summary ""
+puts $summary "Earliest: $earliest_pin"
+puts $summary "Latest: $latest_pin"
+if {[llength $unclocked] > 0} {
+  puts $summary "Clock pins without a clock arrival: [llength $unclocked], first [lindex $unclocked 0]"
 }
-
-# LATENCY SPREAD
-set file [open $out/latency_$corner.rpt]
-set inside 0
-foreach line [split [read $file] \n] {
-  if {[regexp {^Clock (\S+)} $line -> clock]} {
-    set inside [expr {$clock eq "clk_core"}]
-  } elseif {$inside && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $line -> low high]} {
-    puts $summary ""
-    puts $summary [format "Network latency of clk_core, rising edge, as report_clock_latency gives it (not checked): %.1f to %.1f ps, spread %.1f ps" \
-      $low $high [expr {$high - $low}]]
-    break
-  }
-}
-close $file
 close $summary
 
-if {[llength $failures] > 0} {
-  puts "skew-check: FAIL at the $corner corner ([join $failures {, }]); report in $out"
+if {[llength $unclocked] > 0} {
+  puts "FAIL spread_$corner: [llength $unclocked] clock pins without a clock arrival"
+} elseif {$estimate} {
+  puts [format "ESTIMATE spread_%s: clk_core skew %.1f ps (placement parasitics, not judged)" $corner $spread]
+  exit 0
+} else {
+  puts [format "%s spread_%s: clk_core skew %.1f ps, limit %s ps" [expr {$ok ? "PASS" : "FAIL"}] $corner $spread $limit]
+}
+if {!$ok} {
+  puts "skew-check: FAIL at the $corner corner; report in $out"
   exit 1
 }
 puts "skew-check: PASS at the $corner corner; report in $out"
