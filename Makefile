@@ -78,7 +78,7 @@ own-checks: finish
 # The whole level from a clean checkout: the flow to GDS, the hand-off views, the sign-off command in every mode
 # and corner, and the own checks. It runs outside CI.
 signoff: views
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CI

@@ -20,7 +20,17 @@ exists and passes. S7 is closed by the timing of run G4, which has no path
 from an input to an output, and S5 by the static drop of sign-off run S2.
 R5 is closed by the four-state simulation of the final netlist of run R5.
 S4 is closed by the hold of sign-off run S7. R6 is still open, for the
-reason in its row.
+reason in its row. R5's four-state simulation now also runs on the RTL text.
+
+Rows T1 to T7 come from a review of the clock tree built by script
+(specification, section Clocking), worked through the C19 tree of *Clock tree
+trials C11 to C19* on placement parasitics with clock wire at M5, as the skew
+check's estimate then read them (late arrivals at every pin: core skew
+21.0 ps at SS, 20.9 ps at FF; the check now takes the latest late against the
+earliest early arrival, 33.4 and 26.8 ps), before repair unless a row says
+otherwise. The text faults of T4 and T7 are fixed; the other fixes are
+proposals for the next tree run, since the routed run on the rewritten RTL
+(C20 onward) was built before the review.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +120,11 @@ reason in its row.
        fail once on a bad input. ``make clock-layers`` and its planted faults
        exist and fail as they should. On the routed databases of runs R7 and
        W2 the report fails: 12.9% of the trunk wire (4,352 um on 596 of 1,112
-       trunk nets) runs on M2 to M5 beyond the pins (R6 12.9%, R5 9.6%). The tree as built
-       differs from this fix (runs C1 to C8); one gate per leaf cluster was
-       tried on the tree builder's tree in runs C9 and C10 and is not in the
-       flow.
+       trunk nets) runs on M2 to M5 beyond the pins (R6 12.9%, R5 9.6%), with
+       the tree builder's tree. Since run C20 the flow builds this fix by
+       script: 2,112 leaf drivers, a gate copy in place of each gated leaf
+       driver, 376 trunk nets, and global route G10 keeps every trunk net on
+       M6 and M7. The clock-layer report on its routed layout is not yet run.
      - open
    * - R7
      - Four entries of one key fall in one bank and set. A bank that reads once
@@ -299,3 +310,123 @@ reason in its row.
        reset pulse is 8 ``clk_ring`` cycles.
      - ``test=resets``, ``test=core_reset``, ``test=ring_reset``
      - closed
+   * - T1
+     - Every gate copy takes its clock at the distribution output, 34 ps at SS
+       (18 ps at FF) before the registers that launch its enable (gate clock
+       pins 274 to 287 ps, registers 304 to 325 ps). Halving at the median
+       makes 1,639 gated leaves (10.4 registers each, 177 with 1 to 3), and
+       each copy joins the net at the first gate's pin: the NOR2x1 on
+       ``u_work.u_miss.selected_load`` drives 58 copies over 81 x 173 um, a
+       placement buffer (``net35180``) 46. After the stage's slew repair 353
+       of 1,639 enable pins miss setup at SS (worst -728.6 ps). Setup repair
+       meets them with nothing to spare: copy 6 of ``u_head_gate`` at +0.1 ps,
+       its enable reaching 46 copies through ten buffers in series (249.9 ps),
+       after 180 cells were swapped to a faster flavour.
+     - medium
+     - Proposed: cut each gate's registers by count (up to 24 within 30 um,
+       small clusters merged), drive each enable's copies from a buffer tree
+       that the leaf script builds (one buffer for each tap region reached),
+       count the 34 ps in every enable budget, and report gating-check slack
+       at the tree stage against a margin for routing.
+     - gating-check slack at SS and FF at the tree stage and after global
+       route; sign-off slack in ``func``
+     - open
+   * - T2
+     - The chains are stitched by location before the tree, so 20,445 of
+       27,800 chain links join flops of different leaves, and a link's hold
+       depends on where its two clock paths part, because the derates apply
+       below that point. At FF the median scan-input hold slack is 13.8 ps
+       inside one leaf, 8.8 ps under one distribution buffer, 2.3 ps under one
+       sixteenth and -10.7 ps for the 317 links across the vertical centre
+       line (worst ``u_completion.u_lists.tail[10][3]`` to ``tail[9][3]``,
+       -20.1 ps). 2,199 scan inputs are under zero and 16,678 under the
+       stage's 10 ps repair margin. The stage's hold repair then inserts
+       7,012 hold buffers (+5.0% area) and stops short of its margin
+       (+4.7 ps at FF), against 298 buffers for the old tree in run C7.
+     - medium
+     - Proposed: stitch the chains again after the tree in tree order (leaf,
+       distribution buffer, tap), keeping each chain's ports, so that about
+       2,200 links leave a leaf, most of them under one distribution buffer.
+     - scan-input hold by tree level at the tree stage; ``make scan-shift``
+       on the new order
+     - open
+   * - T3
+     - The port budgets and the input hold figure count the port register's
+       offset and the uncertainty, but not the early and late derates on the
+       whole latency, which the outside reference at the mean shares with no
+       register. ``wr_data[159]`` to ``u_work.u_descriptor.head[31]`` (1.9 ps
+       from the mean) sees the reference at 341.9 ps late and its clock at
+       283.0 ps early at SS, so an input loses about 59 ps of its 710, 660
+       or 560 ps. For hold at FF the gap is 35.1 ps: 933 input endpoints fail
+       before repair (worst -41.9 ps), 777 at SS (-49.5 ps). The text also
+       says the skew check reports the port registers' offsets, and it
+       reports only the earliest and latest pin.
+     - medium
+     - Proposed: derive the inside budgets after the measured spread (about
+       650, 600 and 500 ps at SS) and the input hold need as spread, offset
+       and uncertainty (about 50 ps at FF for a register at the mean), and
+       have the skew check list the port registers against 30 ps.
+     - ``make skew-check`` (port registers); sign-off port budgets, setup and
+       hold in ``func`` at SS and FF
+     - open
+   * - T4
+     - *Trunk and leaf* says the trunk rule draws 0.16 um wires at 0.072 um,
+       but the overlay draws 0.032 um at 0.064 um (the departure on the
+       pending list). *Trunk wire and tracks* counts three tracks a wire,
+       right only for the drawn rule (0.16 um blocks five), and a 60 um
+       corridor of 937 M6 tracks, where the frozen floorplan leaves 122 um
+       between the macro rows (86.2 to 208.1 um, 1,905 tracks). Recounted on
+       C19, the worst north-south cut meets 33 trunk nets (22 with pins in
+       the corridor), about 100 tracks, so the conclusion holds on wrong
+       figures.
+     - low
+     - The drawn rule (double spacing at single width, a departure listed
+       as open) and the corridor of the frozen floorplan (about 120 um, 1,900
+       M6 tracks, about 33 trunk wires at the worst cut) are now in both
+       sections.
+     - ``make clock-layers``; trunk nets that lost the rule in global route
+       (GRT-0273)
+     - text fixed
+   * - T5
+     - H-tree points are placed at the geometric middles whatever lies there.
+       Sixteenth ``clock_centre_0_1_3`` falls on the endpoint context macro
+       and is legalised 18.3 um west, and 10 taps land on macros and move 4.5
+       to 8.3 um. With ``clock_centre_1_0_1`` driving one tap, the
+       sixteenths' outputs spread 6.8 ps at SS (206.4 to 213.2 ps) against the
+       5 ps budget of root to sixteenths, whose reason (a few um) does not
+       hold. The sixteenths are neither sized nor tuned, so the taps absorb it.
+     - low
+     - Proposed: move a point that falls on a macro to the nearest free row
+       toward its parent before legalisation, tune the sixteenths with the
+       taps, and set that budget row from the measured spread.
+     - level-by-level reading of the tree stage at SS and FF
+     - open
+   * - T6
+     - ``clk_ring``'s 135 sinks spread over 114 x 123 um (up to y = 126 um),
+       not near the south pins. The tree builder puts 20 of its 29 buffers in
+       bank 2's 14 um channel, and 7 of its 16 leaf nets span 50.5 to 85.6 um
+       with their driver (``clkbuf_4_13__f_clk_ring``: 5 sinks 78.6 um away).
+       The global-route stage's wide-leaf split (50 um) then moves those 7
+       buffers after the tree, and no stage reads the ring's skew after that.
+     - low
+     - Proposed: build the ring's leaves as the core's (clusters by location,
+       buffer at the centre) and let the tree builder serve their inputs
+       only, or read the ring's skew and hold after global route; correct
+       the text.
+     - ring skew and hold of chain 15 after global route; sign-off hold in
+       ``shift``
+     - open
+   * - T7
+     - The 42 ps cap on the tables' output slew rests on the routed wire
+       adding up to 18 ps in the tree trials, but trials C11 to C19 were read
+       on placement parasitics only. On C19 the timer already reads 52.3 ps
+       at SS below the ``u_work.u_issue.g_skid[1]`` gate (ICGx5, 17.4 fF,
+       41.8 ps in the tables), 7.7 ps under the limit before any routed wire.
+       The headers of the tree and leaf scripts still describe 16 taps, six
+       cells and a tree from the tree builder.
+     - low
+     - Proposed: read the leaf slews at SS on global-route parasitics and set
+       the cap from that reading. Both headers are corrected.
+     - sign-off's electrical check of clock pins against the overlay's 60 ps
+       at SS and FF
+     - open

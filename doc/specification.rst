@@ -456,13 +456,14 @@ routed on M6 and M7 only, with double width and double spacing, apart from the
 vias down to cell pins. Leaf nets may use any signal layer.
 
 Every trunk net carries the non-default rule ``clock_trunk`` on M6 and M7, and
-global routing holds trunk nets to M6 and M7. The rule is at least double width
-and double spacing: M6 and M7 allow only the widths of their width table
-(0.032, 0.16, 0.288 um and up), so double width (0.064 um) is drawn as the next
-allowed width, 0.16 um, with the 0.072 um spacing that the layers' spacing table
-gives a wire that wide (0.064 um wires broke the width rules at 1,542 places in
-*Run S2*). Each clock port pin is widened to the rule's width, so that the trunk
-wire meets it in a rectangle.
+global routing holds trunk nets to M6 and M7. The rule has double spacing
+(0.064 um) at the layers' single width (0.032 um). M6 and M7 allow only the
+widths of their width table (0.032, 0.16, 0.288 um and up), so double width
+(0.064 um) cannot be drawn: 0.064 um wires broke the width rules at 1,542
+places in *Run S2*, and 0.16 um wires stopped global routing in *Run G6*. This
+departs from the double width of the requirements and is listed as open. Each
+clock port pin is widened to the rule's width, so that the trunk wire meets it
+in a rectangle.
 
 Clock tree
 ----------
@@ -537,7 +538,8 @@ Skew and latency
 Core skew is the largest difference in rising clock arrival between any two
 register or macro clock pins of ``clk_core``, gated ones included, at SS and at
 FF, with propagated clocks and no OCV or aging derate, on the parasitics that
-sign-off extracts from the routed layout. OCV and aging are judged in setup and
+sign-off extracts from the routed layout: the latest late arrival less the
+earliest early arrival. OCV and aging are judged in setup and
 hold. The target is 80 ps at each corner. The related-pair skew that
 ``report_clock_skew`` gives with the overlay's derates and pessimism removal is
 reported beside it and is not judged.
@@ -586,11 +588,11 @@ root to the taps in a core of 193 um by 290 um is about 2.8 mm of wire (root
 distribution nets about 50 um each (about 15 mm), about 21 mm in all. A wire
 of the trunk rule takes three tracks, so the trunk uses about 64 mm of M6 and
 M7 track against about 1,120 mm in the core, under 6%. The worst crossing is
-the corridor between the bank rows, where the 512-bit work request bus runs
-west to east on M4 and M6: a north-south cut through the corridor meets the
-two half-to-quadrant bars, the sixteenth and tap nets of the corridor's tap
-regions and their distribution nets, about 30 trunk wires, 90 of the 937 M6
-tracks that the corridor's 60 um give. About 2,200 via stacks from the trunk
+the corridor between the bank rows (about 120 um in the frozen floorplan),
+where the 512-bit work request bus runs west to east on M4 and M6: a
+north-south cut through the corridor meets the two half-to-quadrant bars, the
+sixteenth and tap nets of the corridor's tap regions and their distribution
+nets, at most about 33 trunk wires, about 100 of the 1,900 M6 tracks there. About 2,200 via stacks from the trunk
 to the leaf drivers' pins and the M5 to M8 power vias come on top.
 
 Resets

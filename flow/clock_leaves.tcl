@@ -1,8 +1,8 @@
 # LEAF CLUSTERS
 # Every register and macro clock pin of clk_core hangs on a leaf net whose driver is either a clock gate (gated
 # registers) or a leaf buffer (free registers and macros). Gate and buffer are paired by load so that their delays
-# match at both corners, and both sit at the same depth below the tree, which the tree builder lays over the leaf
-# drivers' inputs alone. The sizes and the pairing are derived in the specification (Clocking, Clock tree).
+# match at both corners, and both sit at the same depth below the tree (flow/clock_tree.tcl). The sizes and the
+# pairing are derived in the specification (Clocking, Delay matching).
 
 # Pairs of gate and buffer by the cluster's estimated load in fF, each about 30 ps at SS with its load.
 proc leaf_cells {load} {

@@ -1,8 +1,8 @@
 # CORE CLOCK TREE
-# A buffer at the clock port drives the centre of the core. From there an H-tree of two levels (halves, then
-# quadrants) reaches 16 taps, one in the middle of each tap region (a 4 by 4 grid over the core), at equal wire
+# A buffer at the clock port drives the centre of the core. From there an H-tree (halves, quadrants, sixteenths)
+# reaches up to 64 taps, one in the middle of each tap region (an 8 by 8 grid over the core), at equal wire
 # length from the centre. Each tap drives the distribution buffers of its region, and each distribution buffer
-# a group of nearby leaf drivers. Every register and macro clock pin is thus six tree cells below the port.
+# a group of nearby leaf drivers. Every register and macro clock pin is thus eight tree cells below the port.
 # Stages, sizes and the skew budget are derived in the specification (Clocking, Clock tree).
 
 proc tree_buffer {name master x y input} {

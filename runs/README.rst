@@ -20,7 +20,10 @@ run S4 and the tree trials C9 and C10, is in *Runs G8, R6, E4, E5 and S4,
 and tree trials C9 and C10*. The fourth, with the ECO runs E6 to E9, the
 threshold-voltage swap W1 and sign-off runs S5 and S6, is in *Runs G9, R7,
 E6 to E9, W1, S5 and S6*. The ECO run E10 on R7, the swap W2 and sign-off
-run S7, the first to pass, are in *Runs E10, W2 and S7*.
+run S7, the first to pass, are in *Runs E10, W2 and S7*. The scripted clock
+tree was tried in *Clock tree trials C11 to C19* on that placement, and the
+flow was then run again on the rewritten RTL with it in *Runs P6, C20 and
+G10*.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +359,50 @@ run S7, the first to pass, are in *Runs E10, W2 and S7*.
      - 161,507
      - 193.4 x 290.0
      - *Runs E10, W2 and S7*
+   * - C11 to C19
+     - working tree (``5018456``)
+     - clock-tree trials without repair on the placement of this RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - 193.4 x 290.0
+     - *Clock tree trials C11 to C19*
+   * - P6
+     - ``b7c480f`` (``b7c480f``)
+     - placement of the rewritten RTL, ideal clocks
+     - -9.6
+     - -0.110
+     - +18.6
+     - not run
+     - not run
+     - 134,880
+     - 193.4 x 290.0
+     - *Runs P6, C20 and G10*
+   * - C20
+     - ``b30c142`` (``b7c480f``)
+     - the scripted clock tree; repair
+     - -34.7
+     - -0.253
+     - +7.6
+     - not run
+     - not run
+     - 153,722
+     - 193.4 x 290.0
+     - *Runs P6, C20 and G10*
+   * - G10
+     - ``b30c142`` (``b7c480f``)
+     - global route and repair
+     - +13.4
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 156,755
+     - 193.4 x 290.0
+     - *Runs P6, C20 and G10*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

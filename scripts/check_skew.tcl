@@ -63,24 +63,28 @@ if {$estimate} {
 
 # CORE SKEW
 # The largest difference in rising clock arrival between any two register or macro clock pins of clk_core, with
-# propagated clocks and no OCV or aging derate.
+# propagated clocks and no OCV or aging derate: the latest late arrival less the earliest early arrival.
 unset_timing_derate
-set arrivals {}
+set early {}
+set late {}
 set unclocked {}
 foreach net [clock_leaf_nets [[[ord::get_db_block] findBTerm clk_core] getNet] 1] {
   foreach iterm [lindex [clock_net_loads $net] 1] {
-    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    set pin [sta_pin $iterm]
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
     set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $min] || ![string is double -strict $max]} {
       lappend unclocked $name
       continue
     }
-    lappend arrivals [list $name $arrival]
+    lappend early [list $name $min]
+    lappend late [list $name $max]
   }
 }
-set sorted [lsort -real -index 1 $arrivals]
-lassign [lindex $sorted 0] earliest_pin earliest
-lassign [lindex $sorted end] latest_pin latest
+set arrivals $late
+lassign [lindex [lsort -real -index 1 $early] 0] earliest_pin earliest
+lassign [lindex [lsort -real -index 1 $late] end] latest_pin latest
 set spread [expr {$latest - $earliest}]
 
 # REFERENCE FIGURES
