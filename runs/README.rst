@@ -23,7 +23,8 @@ E6 to E9, W1, S5 and S6*. The ECO run E10 on R7, the swap W2 and sign-off
 run S7, the first to pass, are in *Runs E10, W2 and S7*. The scripted clock
 tree was tried in *Clock tree trials C11 to C19* on that placement, and the
 flow was then run again on the rewritten RTL with it in *Runs P6, C20 and
-G10*.
+G10*. CI's time, before and after the function group ran beside the flow,
+is in *CI time*.
 
 .. list-table::
    :header-rows: 1

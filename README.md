@@ -148,13 +148,15 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database |
+| `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, then the floorplan and scan check with its planted faults and `signoff run --early` on the placed database, side by side (runs/CI_time.rst) |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to four sessions, flow/eco_route.tcl) and the threshold-voltage swap after it, which the finish reads |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
-| `make layout-picture` | runs/layout.png, drawn from the final GDS by scripts/layout_picture.py (KLayout) |
-| `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew, SLVT share, the scan shift simulation through all 16 chains and the four-state simulation |
-| `make signoff` | the whole level from a clean checkout to GDS, the own checks and `signoff run` in every mode and corner (outside CI) |
-| `make trial-cts-gates GATE_UP=0` | a trial of the clock-tree stage with every clock gate cut into leaf clusters (flow/gate_clusters.tcl), into `build/flow/trial_cts_gates_0`; not part of the flow |
+| `make layout-picture` | runs/layout.png, drawn from the final database by scripts/layout_picture.py (OpenROAD's Python, KLayout's module) |
+| `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew on sign-off's extracted parasitics (so after a sign-off run), SLVT share, the scan shift simulation through all 16 chains, the four-state simulation of the RTL and the netlist, the views read back and the mutant proof |
+| `make signoff` | the whole level from a clean checkout to GDS and the views, `signoff run` in every mode and corner, then the own checks (outside CI) |
+| `make skew-check SKEW_ESTIMATE=1 CHECK_DB=...` | core skew of a tree database on placement parasitics, an estimate for the tree stage that is never judged |
+| `make views-check`, `make views-check-fault`, `make views-timing` | the views read back in OpenROAD, OpenSTA and KLayout (and the check failing on a LEF without one pin); the Liberty model timed against flat timing at SS and FF |
+| `make mutant-proof`, `make mutant-proof-fault` | the proof that the fetch table's surviving mutant is equal at the outputs (SymbiYosys), and its relaxed case, which must fail |
 | `make model` | the protocol models (outside CI) |
 | `make fourstate`, `make fourstate-elaborated`, `make fourstate-netlist`, `make fourstate-netlist-fault` | the four-state Icarus simulation, on the RTL text, on the elaborated design and on the final netlist, and the netlist run's planted fault |
 
