@@ -30,7 +30,7 @@ fourstate-elaborated:
 	BUILD=$(BUILD)/fourstate sh tests/fourstate/run.sh --elaborated
 
 # FOUR-STATE SIMULATION OF THE NETLIST
-FOURSTATE_NETLIST ?= $(BUILD)/flow/final/putian_qe.v
+FOURSTATE_NETLIST ?= $(FLOW_BUILD)/final/putian_qe.v
 FOURSTATE_BUILD ?= $(BUILD)/fourstate
 
 .PHONY: fourstate-netlist fourstate-netlist-fault

@@ -513,7 +513,7 @@ pin gets a leaf buffer of its own 8 um outside the macro's pin edge, on the
 tree like every other leaf driver. The tree is built by script
 (flow/clock_tree.tcl), not by the tree builder: its own tree over the same
 leaf drivers gave 79.9 ps of core skew at SS on placement parasitics, against
-33.4 ps for this one (*Clock tree trials C11 to C19*).
+33.4 ps for this one (*Clock tree trials C11 to C19 and C21*).
 ``clk_ring`` keeps a small tree of the tree builder's own near the south pins,
 with its trunk nets also on M6 and M7.
 
@@ -733,8 +733,12 @@ Scan
 Full scan is inserted by the project's own script after synthesis, because the
 flow's scan commands fail on ASAP7. Plain flops are replaced by scan flops and
 stitched by location into 15 core chains and one ring chain, so no chain mixes
-clocks and none needs a lockup latch. Mode ``shift`` runs both clocks at
-100 MHz with ``scan_en`` high. The synchronizer flops are not scanned.
+clocks and none needs a lockup latch. Once the clock tree is built, each core
+chain keeps its flops but takes them in tree order (by distribution buffer,
+then by leaf driver), so that most links join flops of one leaf and the
+early and late derates of the clock paths below their common point stay
+small. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` high. The
+synchronizer flops are not scanned.
 
 Timing budget
 =============

@@ -8,6 +8,7 @@ source $build/overlay/clock_trunk.tcl
 source flow/clock_nets.tcl
 source flow/clock_leaves.tcl
 source flow/clock_tree.tcl
+source flow/scan_order.tcl
 set block [ord::get_db_block]
 set out $build/cts
 set_flow_dont_use
@@ -45,6 +46,10 @@ read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 tune_core_tree $root 3
+detailed_placement
+
+# SCAN ORDER BY TREE (flow/scan_order.tcl)
+order_scan_chains $core_chains
 detailed_placement
 
 # TRUNK AND LEAF NETS

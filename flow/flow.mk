@@ -161,7 +161,8 @@ $(PLACED_DB): $(FLOW_BUILD)/place/inputs.sha
 # CLOCK TREES AND REPAIR AT BOTH CORNERS
 # The trees in one session (flow/cts.tcl, with flow/clock_leaves.tcl and flow/clock_tree.tcl), repair in another.
 LATE_COMMON := flow/settings.tcl flow/load_corners.tcl flow/clock_nets.tcl flow/hold_mend.tcl
-CTS_INPUTS := $(PLACED_DB) flow/cts.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_tree.tcl $(CLOCK_CELLS) \
+CTS_INPUTS := $(PLACED_DB) flow/cts.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_tree.tcl flow/scan_order.tcl \
+  $(CLOCK_CELLS) \
   $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(FLOW_BUILD)/overlay/clock_trunk.tcl
 

@@ -1,5 +1,5 @@
-Clock tree trials C11 to C19
-============================
+Clock tree trials C11 to C19 and C21
+====================================
 
 The tree of runs C8 to W2 came from the tree builder. It parts gated and free
 registers at the clock port, so no clock path is common to a free and a gated
@@ -114,3 +114,43 @@ stack down to a pin.
 Not yet read: the routed skew of this tree, its effect on setup and hold
 after repair, and the trunk layers after detailed routing. The flow takes
 the C19 tree; its runs on the rewritten RTL follow in the runs table.
+
+Trial C21: scan chains in tree order
+------------------------------------
+
+Review row T2 showed that the chains, stitched by location before the tree,
+join flops of different leaves in 20,670 links, and that the derates below
+the point where two clock paths part then cost hold. flow/scan_order.tcl
+keeps each core chain's flops and takes them in tree order once the tree is
+built. On the tree database of run C20, then through the stage's repair
+session (flow/cts_repair.tcl, 3 threads)::
+
+    scan order: 20670 links left a leaf before, 3737 after
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C20
+     - C21 (chains in tree order)
+   * - slew repair (buffers, nets)
+     - 620, 168
+     - 2,682, 559
+   * - hold endpoints short before repair
+     - 16,038
+     - 2,233
+   * - hold buffers (area)
+     - 15,900 (+5.1%)
+     - 2,272 (+0.7%)
+   * - hold WNS at FF after repair (ps)
+     - +2.0, 52 more delay cells in the mend
+     - +10.0, no mend
+   * - cells, utilization
+     - 153,722, 59.4%
+     - 141,884, 57.2%
+   * - setup WNS / TNS at SS (ps)
+     - -34.7 / -253
+     - -37.6 / -249
+
+The flow's tree stage takes this order since flow/scan_order.tcl was added.
+Runs R8 onward were built before that, without it.

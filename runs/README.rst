@@ -21,7 +21,7 @@ and tree trials C9 and C10*. The fourth, with the ECO runs E6 to E9, the
 threshold-voltage swap W1 and sign-off runs S5 and S6, is in *Runs G9, R7,
 E6 to E9, W1, S5 and S6*. The ECO run E10 on R7, the swap W2 and sign-off
 run S7, the first to pass, are in *Runs E10, W2 and S7*. The scripted clock
-tree was tried in *Clock tree trials C11 to C19* on that placement, and the
+tree was tried in *Clock tree trials C11 to C19 and C21* on that placement, and the
 flow was then run again on the rewritten RTL with it in *Runs P6, C20 and
 G10*. CI's time, before and after the function group ran beside the flow,
 is in *CI time*.
@@ -370,7 +370,7 @@ is in *CI time*.
      - not run
      - not read
      - 193.4 x 290.0
-     - *Clock tree trials C11 to C19*
+     - *Clock tree trials C11 to C19 and C21*
    * - P6
      - ``b7c480f`` (``b7c480f``)
      - placement of the rewritten RTL, ideal clocks

@@ -1,8 +1,8 @@
 # SCAN SHIFT SIMULATION
 # Icarus shifts a pattern through all 16 chains of the gate-level netlist. SCAN_FULL=1 simulates every
 # cell instead of the fan-in of scan_out, in about 6 minutes instead of 2.5.
-SCAN_NETLIST ?= $(BUILD)/flow/final/putian_qe.v
-SCAN_CHAINS ?= $(BUILD)/flow/stitch/chains.txt
+SCAN_NETLIST ?= $(FLOW_BUILD)/final/putian_qe.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/stitch/chains.txt
 SCAN_BUILD ?= $(BUILD)/scan
 SCAN_FULL ?= 0
 
