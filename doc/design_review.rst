@@ -24,7 +24,7 @@ reason in its row. R5's four-state simulation now also runs on the RTL text.
 
 Rows T1 to T7 come from a review of the clock tree built by script
 (specification, section Clocking), worked through the C19 tree of *Clock tree
-trials C11 to C19* on placement parasitics with clock wire at M5, as the skew
+trials C11 to C19 and C21* on placement parasitics with clock wire at M5, as the skew
 check's estimate then read them (late arrivals at every pin: core skew
 21.0 ps at SS, 20.9 ps at FF; the check now takes the latest late against the
 earliest early arrival, 33.4 and 26.8 ps), before repair unless a row says
@@ -344,12 +344,13 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        7,012 hold buffers (+5.0% area) and stops short of its margin
        (+4.7 ps at FF), against 298 buffers for the old tree in run C7.
      - medium
-     - Proposed: stitch the chains again after the tree in tree order (leaf,
-       distribution buffer, tap), keeping each chain's ports, so that about
-       2,200 links leave a leaf, most of them under one distribution buffer.
-     - scan-input hold by tree level at the tree stage; ``make scan-shift``
-       on the new order
-     - open
+     - Each core chain keeps its flops and takes them in tree order after
+       the tree (flow/scan_order.tcl). On the C20 tree (trial C21) 3,737
+       links leave a leaf instead of 20,670, and the repair needs 2,272 hold
+       buffers instead of 15,900.
+     - scan-input hold at the tree stage (trial C21); ``make scan-shift`` on
+       the new order, not yet run on a routed layout with it
+     - fixed in the flow, open until a routed run
    * - T3
      - The port budgets and the input hold figure count the port register's
        offset and the uncertainty, but not the early and late derates on the
