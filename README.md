@@ -41,9 +41,9 @@ layout of the ECO run E10 on route R7 with the threshold-voltage swap W2 (whole 
 | cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,507 routed | S7 |
 | SRAM macros | 12 | 12 | S4 |
 | SLVT share | at most 32% of cells | 3.01% (4,858 of 161,507 cells, clock tree cells SLVT; `make slvt-check`) | W2 |
-| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF on S7's parasitics; scripted tree: 34.1 ps at SS, 29.3 ps at FF on placement parasitics (an estimate, `make skew-check SKEW_ESTIMATE=1`); routed figure not yet read | S7, C20; not met on S7, open |
+| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree, routed (R8): 36.6 ps at SS, 37.1 ps at FF with the ECO stage's extraction, not yet with sign-off's; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF on S7's parasitics | R8; S7 not met; judged figure open |
 | clock-pin slew | 60 ps | 35.1 ps at TT, no pin over | S7 |
-| clock trunks on M6 and M7 | every trunk net | S7 chain: 4,352 um (12.9%) of trunk wire on M2 to M5 beyond the pins, on 596 of 1,112 trunk nets (`make clock-layers`); scripted tree: all 376 trunk nets keep the rule after global route, no trunk guide below M6 beyond a pin; routed not yet read | W2 not met; G10 |
+| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (R8): 376 trunk nets, 455.7 um (3.9%) of 11,807 um of trunk wire on M2 to M5 in 523 jogs of at most 3.9 um where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); S7 chain: 4,352 um (12.9%) on 1,112 nets, 196 pieces longer than 5 um | R8, W2; not met |
 | static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD (12.4 mV) | S7 |
 | power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S7 |
 | DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S7 |
