@@ -1,5 +1,5 @@
-Runs R8 and E11
-===============
+Runs R8, E11 and W3
+===================
 
 Detailed route and ECO of the G10 database (rewritten RTL, scripted clock
 tree, commit ``b30c142``; runs P6, C20 and G10). Both ran from a work tree of
@@ -87,3 +87,20 @@ routed it. Runs E7 and E10 stopped on SE pins as well. A fix that follows
 from this: repair slews on a routed database first by a swap of flavour
 (same footprint, no new wire), as the swap stage does, and upsize only where
 that does not suffice. It is not yet in the flow.
+
+The third router session routed the edit. Figures of the ECO stage's own
+extraction of the result, and of the swap W3 on it (one data driver
+``_201746_`` swapped faster for a 100.61 ps slew), before finish::
+
+    eco_route_attempts 3
+    after_setup_slow_wns_ps 1.6
+    after_hold_slow_wns_ps 15.9
+    after_hold_fast_wns_ps 5.6
+    eco_swap_slew_swaps 1
+    after_slew_misses 0
+    after_load_misses 0
+
+Setup at SS has 1.6 ps of margin on this extraction. Finish and GDS of W3
+followed without error, and ``runs/layout.png`` is drawn from that final
+database: the H-tree, the tap and distribution nets of the 8 by 8 regions, and
+the short leaf-level trunk ends.

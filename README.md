@@ -15,8 +15,8 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run W2 (route R7 with the ECO E10 and
-the tree builder's clock tree, see runs/), drawn by `make layout-picture`
+The picture is the final database of run W3 (route R8 with the ECO E11 and
+the scripted clock tree, see runs/), drawn by `make layout-picture`
 (scripts/layout_picture.py): macros by instance, standard-cell rows, pins by
 interface, and the M6 and M7 wire of the clock trunk nets in red; other
 routing is hidden.
