@@ -154,3 +154,34 @@ session (flow/cts_repair.tcl, 3 threads)::
 
 The flow's tree stage takes this order since flow/scan_order.tcl was added.
 Runs R8 onward were built before that, without it.
+
+The flow with the chains in tree order was then carried through the tree
+stage and global route on the placement of run P6, by running the stage
+scripts of commit ``92f65f6`` directly into ``build/flow_m`` (C22, G11; not
+through make, since a second flow folder would rebuild from synthesis).
+C22's figures equal C21's. G11 against G10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - G10 (chains by location)
+     - G11 (chains in tree order)
+   * - setup WNS at SS (ps)
+     - +13.4
+     - +13.7
+   * - hold WNS at SS / FF (ps)
+     - +15.3 / +10.0
+     - +23.2 / +11.1
+   * - delay cells from the hold mend
+     - 1,857
+     - 441
+   * - cells, utilization
+     - 156,755, 59.95%
+     - 143,564, 57.46%
+   * - overflow, trunk nets without the rule (GRT-0273)
+     - 0, 0
+     - 0, 0
+
+Every one of G11's 376 trunk nets carries the rule, and no trunk guide below
+M6 is longer than one global-route cell. G11 was not routed this session.

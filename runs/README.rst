@@ -437,6 +437,17 @@ is in *CI time*.
      - not read
      - 193.4 x 290.0
      - *Runs R8, E11 and W3*
+   * - G11
+     - ``92f65f6`` (``b7c480f``)
+     - tree stage with the chains in tree order (C22) and global route, stage scripts run directly
+     - +13.7
+     - 0
+     - +11.1
+     - 0
+     - not run
+     - 143,564
+     - 193.4 x 290.0
+     - *Clock tree trials C11 to C19 and C21*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.
