@@ -1,5 +1,5 @@
-Runs R8, E11 and W3
-===================
+Runs R8, E11, W3 and S8
+=======================
 
 Detailed route and ECO of the G10 database (rewritten RTL, scripted clock
 tree, commit ``b30c142``; runs P6, C20 and G10). Both ran from a work tree of
@@ -104,3 +104,42 @@ Setup at SS has 1.6 ps of margin on this extraction. Finish and GDS of W3
 followed without error, and ``runs/layout.png`` is drawn from that final
 database: the H-tree, the tap and distribution nets of the 8 by 8 regions, and
 the short leaf-level trunk ends.
+
+S8: sign-off of W3
+------------------
+
+``signoff run signoff/putian_qe.toml -D flow=build/flow_n`` from the work tree
+at ``b30c142``, 47 min::
+
+    PASS  slack        42 of 42 items passed, 856 s
+    PASS  electrical   13 of 13 items passed, 840 s
+    PASS  clocks       16 of 16 items passed, 2731 s
+    PASS  drc          3 of 3 items passed, 1316 s
+    PASS  ir           2 of 2 items passed, 1791 s
+    FAIL  record       18 of 21 items passed, 0 s
+            fail cell_area_um2: 22702, recorded as 23305 (within 466)
+            fail power_mw: 81.391, recorded as 84.238 (within 1.68)
+            fail timed_endpoints: 1.1831e+05, recorded as 1.1572e+05 (within 2.31e+03)
+    SIGNOFF FAIL putian_qe (not signed off): 28 passed; failed: record
+
+Every design check passes; the record still held S7's figures. Worst slack:
+setup +1.6 ps at SS (``u_completion.a1_cq[0]`` to
+``u_completion.u_lists.popped_empties``), +266.4 at TT, +329.3 at FF; hold
++15.9 ps at SS, +16.3 at TT, +4.7 at FF; shift setup +4,799 ps at SS.
+Clock-pin slew 42.8 ps at TT, sign-off's clock skew 29.0 ps, port skew
+17.3 ps (limit 62.5). IR drop 1.98% VDD, 1.99% VSS. Power 81.4 mW at TT
+(macros 50.7, clock 10.6). No judged DRC marker in 120 of 600 windows
+(38,979 stock-rule markers). LVS, equivalence with the gate copies, rtl and
+gatesim pass.
+
+``make skew-check`` on W3's final database with S8's parasitics (the judged
+figure)::
+
+    PASS spread_slow: clk_core skew 36.6 ps, limit 80 ps
+    PASS spread_fast: clk_core skew 37.1 ps, limit 80 ps
+
+Own checks on W3 run so far: slvt-check (1.08%), scan-shift (16 chains),
+fourstate-netlist and both planted-fault runs pass; clock-layers fails as on
+R8. ``signoff run --only size,placement,power,sdc --record`` renews the three
+figures in runs/signoff.csv; a whole run with the renewed record is the next
+step.

@@ -23,7 +23,7 @@ E6 to E9, W1, S5 and S6*. The ECO run E10 on R7, the swap W2 and sign-off
 run S7, the first to pass, are in *Runs E10, W2 and S7*. The scripted clock
 tree was tried in *Clock tree trials C11 to C19 and C21* on that placement, and the
 flow was then run again on the rewritten RTL with it in *Runs P6, C20 and
-G10*, with detailed route R8, the ECO E11 and the swap W3 in *Runs R8, E11 and W3*. CI's time, before and after the function group ran beside the flow,
+G10*, with detailed route R8, the ECO E11 and the swap W3 in *Runs R8, E11, W3 and S8*. CI's time, before and after the function group ran beside the flow,
 is in *CI time*.
 
 .. list-table::
@@ -414,7 +414,7 @@ is in *CI time*.
      - 0 router markers
      - 156,755
      - 193.4 x 290.0
-     - *Runs R8, E11 and W3*
+     - *Runs R8, E11, W3 and S8*
    * - E11
      - ``b30c142`` (``b7c480f``)
      - ECO on R8: 5 delay cells, 11 drivers upsized, 35 nets rerouted in three router sessions
@@ -425,7 +425,7 @@ is in *CI time*.
      - 0 router markers
      - not read
      - 193.4 x 290.0
-     - *Runs R8, E11 and W3*
+     - *Runs R8, E11, W3 and S8*
    * - W3
      - ``b30c142`` (``b7c480f``)
      - threshold-voltage swap on E11 (one driver); finish, GDS
@@ -436,7 +436,7 @@ is in *CI time*.
      - 0 router markers
      - not read
      - 193.4 x 290.0
-     - *Runs R8, E11 and W3*
+     - *Runs R8, E11, W3 and S8*
    * - G11
      - ``92f65f6`` (``b7c480f``)
      - tree stage with the chains in tree order (C22) and global route, stage scripts run directly

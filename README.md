@@ -41,7 +41,7 @@ layout of the ECO run E10 on route R7 with the threshold-voltage swap W2 (whole 
 | cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,507 routed | S7 |
 | SRAM macros | 12 | 12 | S4 |
 | SLVT share | at most 32% of cells | 3.01% (4,858 of 161,507 cells, clock tree cells SLVT; `make slvt-check`) | W2 |
-| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree, routed (R8): 36.6 ps at SS, 37.1 ps at FF with the ECO stage's extraction, not yet with sign-off's; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF on S7's parasitics | R8; S7 not met; judged figure open |
+| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (W3 final database, sign-off run S8's extracted parasitics): 36.6 ps at SS, 37.1 ps at FF (`make skew-check`); signoff's own clock_skew figure 29.0 ps, port skew 17.3 ps; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S8, met |
 | clock-pin slew | 60 ps | 35.1 ps at TT, no pin over | S7 |
 | clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (R8): 376 trunk nets, 455.7 um (3.9%) of 11,807 um of trunk wire on M2 to M5 in 523 jogs of at most 3.9 um where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); S7 chain: 4,352 um (12.9%) on 1,112 nets, 196 pieces longer than 5 um | R8, W2; not met |
 | static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD (12.4 mV) | S7 |
@@ -61,13 +61,17 @@ database and routes them in sessions of its own that restart after DRT-1231
 (flow/eco_route.tcl). Setup is met at every corner (+3.4 ps at SS, a thin
 margin), hold at every corner (+5.0 ps at FF), and no pin is over a slew or
 load limit. S7 was made on the RTL before the rewrite for Icarus and with the
-tree builder's clock tree. Since then the flow builds the clock tree by script
-and runs on the rewritten RTL (runs P6, C20 and G10), and that chain has not
-yet reached the sign-off command: until it does, S7 stands as the signed-off
-run, and the main branch does not rebuild it. Three items stay open in
-signoff/pending: core skew and the clock trunk layers, judged on the scripted
-tree only once it is routed and extracted (on the S7 chain both fail the
-project's own checks), and the trunk rule's single width.
+tree builder's clock tree. The flow now builds the clock tree by script and
+runs on the rewritten RTL: its chain (runs P6, C20, G10, R8, E11 and W3, at
+commit `b30c142`) went through a whole sign-off run, S8, in which all 28
+design checks pass in both modes at every corner (setup +1.6 ps at SS, hold
++4.7 ps at FF, clock-pin slew 42.8 ps, IR drop 1.99%, no judged DRC marker)
+and only the record check fails, because runs/signoff.csv held S7's area,
+power and endpoint count. S8 is therefore not SIGNOFF PASS; a run with the
+renewed record is the next step, and the main branch adds the scan order by
+tree (trial C21), which that chain does not have. Two items stay open in
+signoff/pending: the clock trunk layers (short jogs at pins fail
+`make clock-layers`) and the trunk rule's single width.
 `make signoff` runs the whole chain: route, ECO, swap, finish, views, the
 sign-off command and the own checks.
 
