@@ -139,7 +139,8 @@ figure)::
     PASS spread_fast: clk_core skew 37.1 ps, limit 80 ps
 
 Own checks on W3 run so far: slvt-check (1.08%), scan-shift (16 chains),
-fourstate-netlist and both planted-fault runs pass; clock-layers fails as on
-R8. ``signoff run --only size,placement,power,sdc --record`` renews the three
+fourstate-netlist and both planted-fault runs pass, and checks-fault fails
+each check on its planted faults as it should (the skew check on its weakened
+leaf, with S8's parasitics); clock-layers fails as on R8. ``signoff run --only size,placement,power,sdc --record`` renews the three
 figures in runs/signoff.csv; a whole run with the renewed record is the next
 step.
