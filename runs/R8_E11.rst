@@ -141,6 +141,7 @@ figure)::
 Own checks on W3 run so far: slvt-check (1.08%), scan-shift (16 chains),
 fourstate-netlist and both planted-fault runs pass, and checks-fault fails
 each check on its planted faults as it should (the skew check on its weakened
-leaf, with S8's parasitics); clock-layers fails as on R8. ``signoff run --only size,placement,power,sdc --record`` renews the three
-figures in runs/signoff.csv; a whole run with the renewed record is the next
-step.
+leaf, with S8's parasitics); clock-layers fails as on R8. Renewing the three figures with ``signoff run --only size,placement,power,sdc
+--record`` was started and stopped unfinished (its sdc step still running), so
+runs/signoff.csv still holds S7's figures; renewing it and a whole run are the
+next step.
