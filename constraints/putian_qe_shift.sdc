@@ -15,8 +15,9 @@ if {$::clock_tree_built} {
 }
 
 # MODE
-# Scan shift: the tester holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift and capture at the tester's 100 MHz. scan_en is not held by case analysis: it is timed as an input of
+# clk_core (below), so its net to the SE pin of every scan flop and the test enable of every clock gate is checked
+# for setup and hold, and both the scan and the functional data inputs of the scan flops are timed.
 
 # LONG-LIFE OVERLAY
 source build/flow/overlay/putian_qe_overlay.tcl
@@ -37,6 +38,8 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
   scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 

@@ -581,24 +581,60 @@ module qe_completion_merge
   end
 
   // RESPONSES AND EVENTS
-  // Two discards can meet in one cycle (arrival and release), so they are counted out one a cycle.
+  // Two discards can meet in one cycle (arrival and release), and every blocked queue enters overflow in the same
+  // cycle, so both events are counted out one a cycle. A queue whose context is written in that cycle stays out
+  // of overflow. Each queue is blocked by a restore, one a cycle, before it can enter overflow, so the overflow
+  // backlog never exceeds CQ_COUNT.
   logic [7:0] discard_backlog;
   logic [7:0] discard_total;
+  logic [7:0] blocked_count;
+  logic [7:0] overflow_backlog;
+  logic [7:0] overflow_total;
 
   assign discard_total = discard_backlog + 8'(discard_arriving) + 8'(release_discard);
+
+  // the 128 blocked bits counted in a balanced tree: sixteen groups of eight, then pairs of groups
+  logic [3:0] group_count [16];
+  logic [4:0] pair_count [8];
+  logic [5:0] quad_count [4];
+  logic [6:0] half_count [2];
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_count[group] = '0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        group_count[group] = group_count[group] + 4'(blocked[group * 8 + bit_index]);
+      end
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_count[pair] = 5'(group_count[2 * pair]) + 5'(group_count[2 * pair + 1]);
+    end
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_count[quad] = 6'(pair_count[2 * quad]) + 6'(pair_count[2 * quad + 1]);
+    end
+    for (int half = 0; half < 2; half++) begin
+      half_count[half] = 7'(quad_count[2 * half]) + 7'(quad_count[2 * half + 1]);
+    end
+    blocked_count = 8'(half_count[0]) + 8'(half_count[1]);
+  end
+
+  assign overflow_total = overflow_backlog
+                          + (enter_overflow ? blocked_count - 8'(ring_write && blocked[r2_cq]) : 8'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cq_response_valid <= 1'b0;
       completion_events <= '0;
       discard_backlog <= '0;
+      overflow_backlog <= '0;
     end else begin
       cq_response_valid <= r2_valid && r2_ring;
       completion_events[0] <= input_accept;
       completion_events[1] <= cq_valid && cq_ready;
       completion_events[2] <= discard_total != 8'd0;
-      completion_events[3] <= enter_overflow;
+      completion_events[3] <= overflow_total != 8'd0;
       discard_backlog <= discard_total - 8'(discard_total != 8'd0);
+      overflow_backlog <= overflow_total - 8'(overflow_total != 8'd0);
     end
   end
 

@@ -527,8 +527,11 @@ module qe_doorbell
   assign doorbell_operation_dropped = compute_operation == OP_BAD || (compute_doorbell && !compute_context.enabled);
   assign queue_work = compute_valid && queue_operation && compute_context.enabled && queue_remaining != 12'd0;
 
-  // A doorbell fetches at once only while no other queue waits, so waiting queues are not passed over.
-  assign table_push = queue_work && !drain_active && table_occupancy != 6'(FETCH_SLOTS) && !df_skid_valid && (compute_operation == OP_FETCH || !pending_any);
+  // While no queue waits, a doorbell fetches into any free entry. While queues wait, it fetches only under the
+  // same room check as the round-robin fetch, so the two take turns at the room and waiting queues are not
+  // passed over, and a doorbell still costs one operation.
+  assign table_push = queue_work && !drain_active && table_occupancy != 6'(FETCH_SLOTS) && !df_skid_valid
+                      && (compute_operation == OP_FETCH || !pending_any || fetch_room);
   assign pending_mark = queue_work && !(table_push && fetch_fits);
 
   always_comb begin
