@@ -582,12 +582,15 @@ module qe_completion_merge
 
   // RESPONSES AND EVENTS
   // Two discards can meet in one cycle (arrival and release), and every blocked queue enters overflow in the same
-  // cycle, so both events are counted out one a cycle. A queue whose context is written in that cycle stays out
-  // of overflow. Each queue is blocked by a restore, one a cycle, before it can enter overflow, so the overflow
-  // backlog never exceeds CQ_COUNT.
+  // cycle, so both events are counted out one a cycle. The queues entering overflow are counted a cycle late, to
+  // keep the count of the 128 blocked bits off the accept stage. A queue whose context is written in that cycle
+  // stays out of overflow. Each queue is blocked by a restore, one a cycle, before it can enter overflow, so the
+  // overflow backlog never exceeds CQ_COUNT.
   logic [7:0] discard_backlog;
   logic [7:0] discard_total;
   logic [7:0] blocked_count;
+  logic [7:0] entering_count;
+  logic entering_cleared;
   logic [7:0] overflow_backlog;
   logic [7:0] overflow_total;
 
@@ -618,8 +621,17 @@ module qe_completion_merge
     blocked_count = 8'(half_count[0]) + 8'(half_count[1]);
   end
 
-  assign overflow_total = overflow_backlog
-                          + (enter_overflow ? blocked_count - 8'(ring_write && blocked[r2_cq]) : 8'd0);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entering_count <= '0;
+      entering_cleared <= 1'b0;
+    end else begin
+      entering_count <= enter_overflow ? blocked_count : 8'd0;
+      entering_cleared <= enter_overflow && ring_write && blocked[r2_cq];
+    end
+  end
+
+  assign overflow_total = overflow_backlog + entering_count - 8'(entering_cleared);
 
   always_ff @(posedge clk) begin
     if (reset) begin
