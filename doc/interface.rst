@@ -366,9 +366,10 @@ record.
 
 After a send or receive doorbell the block fetches every work request between
 the queue's fetch index and its new producer index once, in index order. The
-number of requests waiting, (producer - fetch) mod 4096, must not exceed the
-queue's size, which software ensures. The sustained doorbell rate is one every
-two ``clk_core`` cycles.
+requests posted and not yet sent east must not exceed the queue's size, and
+4095 in a queue of 2^12, whose full and empty states have the same indices.
+Software keeps this by counting the requests whose completions it has not
+read. The sustained doorbell rate is one every two ``clk_core`` cycles.
 
 Descriptor fetches
 ==================
@@ -396,8 +397,11 @@ Descriptor fetches
 A fetch reads ``count`` consecutive 64-byte work requests of one queue. The
 address of index i in a queue of 2^n entries at base page B is
 B x 4096 + (i mod 2^n) x 64. A fetch never wraps past the queue's last slot
-and never goes beyond the producer index. Tags of outstanding fetches are
-distinct.
+and never goes beyond the producer index. At most 32 fetches are outstanding,
+and their tags are distinct. A fetch is outstanding from the cycle in which it
+enters the block's fetch table, before it is offered at ``df_``, so a work
+request with its tag is taken as that fetch's. A neighbour returns only what it
+has taken.
 
 The host interface must return the work requests of each fetch in order,
 fetches in the order they were issued, each with its fetch's tag on
@@ -623,7 +627,9 @@ returns may come back in any order, each within 4096 ``clk_core`` cycles of
 its request. A return whose tag matches no outstanding fill (tag bit 5 set
 included) is dropped. At most 32 fills are outstanding, one per
 missed entry of the 8 miss-buffer entries, and the tags of outstanding fills
-are distinct.
+are distinct. A fill is outstanding from the cycle in which the block decides
+it, before it is offered at ``mem_req_``, so a return with its tag is taken as
+its answer. A neighbour returns only what it has taken.
 
 Cache ways
 ==========
@@ -776,10 +782,12 @@ Both context words are read and written over the ring (see `Registers`_).
      - completion queue of completion doorbells to this endpoint
    * - ``send_log_size``
      - [122:119]
-     - send queue of 2^n work requests, n at most 12
+     - send queue of 2^n work requests, n at most 12. The requests posted and
+       not yet sent east must not exceed 2^n, and 4095 when n is 12
    * - ``receive_log_size``
      - [126:123]
-     - receive queue of 2^n work requests, n at most 12
+     - receive queue of 2^n work requests, n at most 12. The requests posted and
+       not yet sent east must not exceed 2^n, and 4095 when n is 12
    * - ``enabled``
      - [127]
      - doorbells to the endpoint are served
@@ -822,6 +830,10 @@ queue is empty. Completions held for a queue that has not overflowed stay and
 are released into it. For an overflowed queue the write waits until the queue's
 held completions have all been discarded, and is answered only after it has
 taken effect.
+
+Software writes a completion queue's context only while no completion
+doorbell for it can arrive. A consumer index sent before the write and taken
+after it would be applied in the new numbering.
 
 A completion queue must have room for every completion that can be
 outstanding for it, counting records whose consumer update has not yet reached
@@ -886,7 +898,8 @@ A request flit with ``node`` equal to ``ring_node_id`` and ``response`` 0 is
 for this block. Every other flit passes from ``ring_in`` to ``ring_out`` one
 ``clk_ring`` cycle later, unchanged. The node serves one access at a time. It
 takes an accepted request off the ring and later sends its response in a cycle
-in which no flit arrives. A request that meets a busy node, or a core in reset
+in which no flit arrives. The node takes a new request from the cycle after
+its response, and never answers ``BUSY`` there. A request that meets a busy node, or a core in reset
 or in its sweep, is answered in its own slot with ``BUSY`` or ``CORE_RESET``.
 The response echoes ``serial``, ``address`` and ``write``, and carries the
 read data, or the write data for a write.
@@ -896,7 +909,8 @@ Registers
 
 Registers are 32 bits wide at byte addresses. An address that is not in the
 table, or an access that the table does not allow, is answered with
-``BAD_ADDRESS``. A write to a command register is answered once its context
+``BAD_ADDRESS``. Bits that the table does not name read as zero, and writes to
+them are ignored. A write to a command register is answered once its context
 access has been done, and a write of the invalidation key once the
 invalidation is done, so software need not poll. A command value other than 1
 or 2 does nothing. While a context access or an invalidation runs, every
@@ -1166,9 +1180,12 @@ Same completion queue
        discarded or kept, which is free. Completions after the response are
        kept.
    * - context write of a queue that has not overflowed
-     - Held completions stay and are released into the reset queue.
+     - Held completions stay and are released into the reset queue. Records
+       already picked for release when the write takes effect leave with the
+       old context, and every later record uses the new one.
    * - completion to a disabled queue, or while ``control.enable`` is 0
-     - accepted, discarded and counted
+     - accepted, discarded and counted. Completions already held when
+       ``control.enable`` is cleared stay and are released.
 
 Resets at the ports
 -------------------

@@ -82,7 +82,8 @@ Units
      - registers
 
 ``LANES`` is 4. Values 2 and 3 must elaborate and work, and a request with
-more entries than lanes then takes two lookup cycles.
+more entries than lanes then takes at least two lookup cycles (section Work
+request pipeline).
 
 Memory keys and the cache
 =========================
@@ -163,7 +164,10 @@ Contention is a lookup of two different sets of one bank in one cycle, or a
 fill or invalidation in the bank. Entries that share a bank and a set take one
 read, because the bank compares the tag of every lane that asks for the set.
 A request whose entries ask one bank for n different sets holds the split stage
-for n-1 extra cycles. One-entry requests run at one per cycle whatever their
+for n-1 extra cycles. With ``LANES`` below 4, entry k uses lane k mod
+``LANES``, and each cycle takes, in entry order, every remaining entry whose
+lane is free and whose bank reads no other set, so a four-entry request can
+take up to four lookup cycles. One-entry requests run at one per cycle whatever their
 keys, and four-entry requests keep the full rate when their entries fall in
 distinct banks or share sets. With four independent random keys a request
 needs about 2.1 lookup cycles on average (estimate, from the probability of
@@ -277,10 +281,12 @@ consecutive requests, and it ends at the producer index and at the last slot of
 the queue. Each work queue with requests left to fetch has a pending bit (512
 bits in flops), and a round-robin search over them picks the next queue to
 fetch for. The pending bits can never overflow, so a doorbell waits only for a
-slot of the context macro and never for room in the fetch table. No fetch is
-issued while the fetch table holds 30 outstanding fetches (one entry is kept
-free because the room check is registered), or during the drain time after a
-reset.
+slot of the context macro and never for room in the fetch table. At most 32
+fetches are outstanding. A doorbell fetches into any free entry of the table
+while no queue is pending. The round-robin fetch, and a doorbell while queues
+are pending, fetch only while the table holds fewer than 30 entries, because
+that room check is a cycle old. No fetch is issued during the drain time
+after a reset.
 
 The fetch table keeps the work queue, protection domain, first index and count
 of each outstanding fetch. The host interface returns fetches in issue order,
@@ -635,8 +641,11 @@ Edges in this table are counted from the change of the reset pin.
    * - sweep starts (``init_active``)
      - 5th after release
      -
-   * - sweep ends, core ports open
+   * - sweep ends, status bit 0 (``sweep_done``) set
      - 261st after release
+     -
+   * - core port readys high (first transfer at the 263rd)
+     - 262nd after release
      -
    * - ring node takes its first flit
      -
@@ -738,7 +747,7 @@ chain keeps its flops but takes them in tree order (by distribution buffer,
 then by leaf driver), so that most links join flops of one leaf and the
 early and late derates of the clock paths below their common point stay
 small. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` high. The
-synchronizer flops are not scanned.
+reset synchronizer flops are not scanned.
 
 Timing budget
 =============
