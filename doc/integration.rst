@@ -21,7 +21,7 @@ Hand-off views
 ``make views`` builds every view from the final database
 (``build/flow/final/putian_qe.odb``) into ``build/flow/views/``. Each stage
 reruns only when the content of its inputs changes. The Liberty models are
-written one corner to a session.
+written one corner to a session, a late and an early model at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +36,15 @@ written one corner to a session.
    * - abstract
      - ``build/flow/views/putian_qe.lef``
      - ``make lef``
-   * - timing model at SS
-     - ``build/flow/views/putian_qe_slow.lib``
+   * - timing models at SS, late and early
+     - ``build/flow/views/putian_qe_slow.lib``, ``putian_qe_slow_early.lib``
      - ``make liberty``
-   * - timing model at TT
-     - ``build/flow/views/putian_qe_typical.lib``
+   * - timing models at TT, late and early
+     - ``build/flow/views/putian_qe_typical.lib``,
+       ``putian_qe_typical_early.lib``
      - ``make liberty``
-   * - timing model at FF
-     - ``build/flow/views/putian_qe_fast.lib``
+   * - timing models at FF, late and early
+     - ``build/flow/views/putian_qe_fast.lib``, ``putian_qe_fast_early.lib``
      - ``make liberty``
    * - netlist without physical cells
      - ``build/flow/views/putian_qe.v``
@@ -290,21 +291,38 @@ second figure at FF and carries the new one by the first at SS.
 Timing model
 ============
 
-Each Liberty model is written by ``write_timing_model`` in a session with one
-corner loaded and the functional constraints without port delays or input
-drivers (flow/timing_model.tcl). That command sets every derate aside, so the
-session measures each arc again with the overlay's derates and writes the
-derated figures into the model. Without derates the same measurement repeats
-every setup, hold and clock-tree arc of the command's own model to 0.00 ps,
-which checks the method. The derates moved setup arcs by up to +77.1 ps at SS,
-clock-to-output arcs by up to +75.7 ps and the latest clock arrival by
-+36.0 ps.
+Each corner has two Liberty models of the block, written by
+``write_timing_model`` in one session with that corner loaded and the
+functional constraints without port delays or input drivers
+(flow/timing_model.tcl). The late model (``putian_qe_slow.lib``) gives each
+output the latest delay from its clock pin, and the early model
+(``putian_qe_slow_early.lib``, library ``putian_qe_slow_early``) the earliest.
+Both hold the same cell ``putian_qe`` with the same pins, setup and hold
+checks and clock-tree arcs. They differ only in the clock-to-output tables,
+because a Liberty arc holds a single delay and ``write_timing_model`` writes
+the late one.
 
-``make views-timing`` times the model in a top of its own against the flat
+The command sets every derate aside, so the session measures each arc again
+with the overlay's derates and writes the derated figures into both models.
+An output's late delay is the period less its setup slack and its early delay
+is its hold slack, both against an output delay of 0 with no uncertainty and
+no outside load. Without derates the same measurement repeats every setup,
+hold and clock-tree arc of the command's own model to 0.00 ps, which checks
+the method. The derates moved setup arcs by up to +77.1 ps at SS,
+clock-to-output arcs by up to +75.7 ps and the latest clock arrival by
++36.0 ps (S7). Each clock-to-output table is scaled so that it gives the
+derated delay at the block's own load. In the early model the load slope is
+scaled down with it, so a larger outside load reads slightly early, which is
+on the safe side for hold.
+
+``make views-timing`` times the models in a top of their own against the flat
 netlist with its parasitics, at SS and FF, with the functional budgets counted
-from the clock edge at the port in both. The table gives the largest
-difference in port slack, model less flat, so a positive figure is an
-optimistic model (views).
+from the clock edge at the port in both. The top reads the late model for
+setup and the early one for hold (``read_liberty -max`` and ``-min``), after
+checking that the two hold the same pins and arcs. The table gives the
+largest difference in port slack, model less flat, so a positive figure is an
+optimistic model. It was measured on the views of S7, which had the late
+model only (views).
 
 .. list-table::
    :header-rows: 1
@@ -322,21 +340,32 @@ optimistic model (views).
    * - output setup (clock to output, late)
      - +8.0 ps (``mem_rsp_ready``)
      - +3.3 ps (``mem_rsp_ready``)
-   * - output hold (clock to output, early)
+   * - output hold, late model only
      - +147.2 ps (``scan_out[0]``), +127.2 ps on functional ports
      - +78.9 ps (``scan_out[0]``), +72.0 ps on functional ports
 
 The setup and hold checks of the inputs are scalars found with an ideal input
-edge, and the small differences are the driver's slope. A Liberty arc carries
-one clock-to-output delay, the late one, so a hold check on the block's
-outputs reads the model up to 147 ps better than the flat block at SS and
-79 ps at FF. Hold at the neighbours' inputs must therefore be checked flat,
-with the block's netlist and parasitics.
+edge, and the small differences are the driver's slope. With the late model
+alone, a hold check on the block's outputs read the model up to 147 ps better
+than the flat block at SS and 79 ps at FF, so a hold violation at a
+neighbour's input could pass.
 
-The top reads the model with these rules:
+``make views-timing`` therefore fails at a corner where the model reads the
+hold slack of any output more than 5 ps above the flat block's, or where the
+flat block times the hold of an output that the model does not. Setup and the
+inputs are reported and not judged. ``make views-timing-fault`` reads the late
+model in place of the early one, as a top did before the early models were
+written, and must fail on output hold at both corners.
+
+The top reads the models with these rules:
 
 * One corner a session, or one scene a corner, as the views were written.
-* The overlay's derates are already in the model's arcs. The top sets
+* The late model serves setup and the early model hold. In OpenSTA that is
+  ``read_liberty -max putian_qe_slow.lib`` and ``read_liberty -min
+  putian_qe_slow_early.lib`` (with ``-corner`` where corners are defined). A
+  top that reads the late model alone checks hold at the block's outputs on
+  the late delay.
+* The overlay's derates are already in the models' arcs. The top sets
   ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0``
   on the block's cell (``putian_qe``) after its global derates, so that the
   clock-to-output arcs are not derated twice.
@@ -356,8 +385,14 @@ and fills cross no clock domain. Every west and east port is timed on
 sample them on that clock. ``clk_ring`` runs at 100 MHz and is asynchronous to
 ``clk_core``. Both enter at the south edge, ``clk_core`` in the middle.
 
-In scan shift mode both clocks run at 100 MHz with ``scan_en`` high. In
-functional mode ``scan_en`` must be held at 0.
+In scan shift mode both clocks run at 100 MHz. In functional mode
+``scan_en`` must be held at 0, and the functional constraints hold it there by
+case analysis. The shift constraints time ``scan_en`` as a ``clk_core`` input
+with 4 ns of the 10 ns period outside the block (0 minimum), like
+``scan_in``. Its net to the SE pin of every scan flop and to the test enable
+of every clock gate is checked for setup and hold at SS and FF, so the switch
+from shift to capture and back is timed at 100 MHz. The shift constraints time
+the scan and the functional data inputs of the scan flops.
 
 The clock latency from each clock pin to the block's registers is this, with
 the ``BUFx4_ASAP7_75t_R`` of the constraints driving the clock pin (views,
@@ -426,9 +461,11 @@ synchronizers. The reset pins need no timing against either clock. The block
 bounds its own wire from each reset pin to its synchronizer to 1250 ps.
 
 After ``rst_core_n`` rises, the block needs 4 ``clk_core`` cycles to leave
-reset and 256 cycles for the sweep that clears its memories. Its ports open at
-the 261st edge after the release. A neighbour should wait for ready rather
-than count cycles. For the next 4096 cycles the block issues no descriptor
+reset and 256 cycles for the sweep that clears its memories. The sweep ends
+at the 261st edge after the release, and the readys of the core ports
+(``wr_ready``, ``cpl_ready``, ``mem_rsp_ready``) rise at the 262nd, so the
+first transfer can take place at the 263rd. A neighbour should wait for ready
+rather than count cycles. For the next 4096 cycles the block issues no descriptor
 fetch and no fill.
 
 A core reset withdraws any valid that the block offers. The neighbour must not
@@ -596,9 +633,9 @@ What the views leave out
 * The timing models cover the functional mode only. ``scan_en`` has no arcs,
   and scan shift must be timed with the flat netlist and the shift
   constraints.
-* A clock-to-output arc holds the late delay only, so hold at the block's
-  outputs reads optimistic by up to 147 ps at SS and 79 ps at FF (see Timing
-  model).
+* A top that reads only the late model checks hold at the block's outputs on
+  the late clock-to-output delay. The early model must be read for hold (see
+  Timing model).
 * The setup and hold arcs are scalars, found with an ideal input edge and no
   outside load. The reset inputs carry their release check only, not the
   block's bound of one period.

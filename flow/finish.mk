@@ -20,18 +20,20 @@ KIT_GDS := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a
 OVERLAY := $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl
 
 LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+LIBERTY_EARLY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_early.lib)
 LIBERTY_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/liberty_$(corner).sha)
 SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(SDC_CORNERS),$(mode)_$(corner)))
 SDC_VIEWS := $(foreach item,$(MODE_CORNERS),$(VIEWS)/$(DESIGN)_$(item).sdc)
 SDC_STAMPS := $(foreach item,$(MODE_CORNERS),$(VIEWS)/sdc_$(item).sha)
 
-.PHONY: finish gds lef liberty netlist spef sdc views views-check views-check-fault views-timing finish-clean
+.PHONY: finish gds lef liberty netlist spef sdc views views-check views-check-fault views-timing views-timing-fault \
+  finish-clean
 
 finish: $(FINAL_DB)
 gds: $(VIEWS)/$(DESIGN).gds
 lef: $(VIEWS)/$(DESIGN).lef
-liberty: $(LIBERTY_VIEWS)
+liberty: $(LIBERTY_VIEWS) $(LIBERTY_EARLY_VIEWS)
 netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v
 spef: $(SPEF_VIEWS)
 sdc: $(SDC_VIEWS)
@@ -117,7 +119,8 @@ $(TYPICAL_LIBS): $(FLOW_BUILD)/lib/TT/inputs.sha
 
 # TIMING MODELS, ONE CORNER A SESSION
 # The model reads the functional constraints without port delays and input drivers, and with this build's
-# overlay. flow/timing_model.tcl writes the overlay's derates into the model's arcs.
+# overlay. flow/timing_model.tcl writes the overlay's derates into the model's arcs. Each session writes two
+# models of the corner, the late one and the early one, which differ only in their clock-to-output delays.
 $(VIEWS)/$(DESIGN)_model.sdc: constraints/$(DESIGN)_func.sdc $(OVERLAY)
 	@mkdir -p $(@D)
 	sed -E -e '/^[[:space:]]*(set_driving_cell|set_input_delay|set_output_delay)[[:space:]]|at_mean_arrival/d' \
@@ -135,7 +138,11 @@ $(LIBERTY_STAMPS): $(VIEWS)/liberty_%.sha: $(FINAL_DB) $(VIEWS)/$(DESIGN).spef $
 	$(call stamp,$(LIBERTY_INPUTS),liberty $*)
 
 $(LIBERTY_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/liberty_%.sha
+	rm -f $@ $(VIEWS)/$(DESIGN)_$*_early.lib
 	$(FLOW_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl
+
+$(LIBERTY_EARLY_VIEWS): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib
+	@test -f $@ || { echo "liberty: no $@ beside $<; remove $< and write both again"; exit 1; }
 
 # CONSTRAINTS BY MODE AND CORNER
 SDC_INPUTS = $(FINAL_DB) $(VIEWS)/$(DESIGN).spef constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc $(OVERLAY) \
@@ -184,13 +191,17 @@ views-check-fault: $(VIEWS_CHECK_INPUTS)
 	@echo "views-check-fault: failed as expected"
 
 # MODEL AGAINST FLAT TIMING
-# At SS and FF, sta times the block's Liberty cell in a top of its own and the flat netlist with its parasitics,
-# both with the functional port budgets counted from the clock edge at the port, and reports the largest
-# difference in port slack (scripts/model_timing.tcl). A third session times the flat block against its own
-# constraints for the port budgets and clock latency. Each session takes about two minutes on one core.
+# At SS and FF, sta times the block's Liberty models in a top of their own, the late model for setup and the early
+# one for hold, and the flat netlist with its parasitics, both with the functional port budgets counted from the
+# clock edge at the port, and reports the largest difference in port slack (scripts/model_timing.tcl). A third
+# session times the flat block against its own constraints for the port budgets and clock latency. Each session
+# takes about two minutes on one core. The check fails at a corner where the model reads the hold slack of any
+# output more than 5 ps above the flat block's, since a top would then pass a hold violation at a neighbour.
+# Setup and the inputs are reported, not judged.
 TIMING_CORNERS := slow fast
 TIMING_OUT := $(VIEWS)/timing
-TIMING_RUN = TIMING_VIEWS=$(VIEWS) TIMING_OUT=$(TIMING_OUT) FLOW_LIBS=$(FLOW_BUILD)/lib
+TIMING_HOLD_LIMIT := 5
+TIMING_RUN = TIMING_VIEWS=$(VIEWS) FLOW_LIBS=$(FLOW_BUILD)/lib TIMING_HOLD_LIMIT=$(TIMING_HOLD_LIMIT)
 
 $(TIMING_OUT)/$(DESIGN)_plain.sdc: constraints/$(DESIGN)_func.sdc $(OVERLAY)
 	@mkdir -p $(@D)
@@ -202,17 +213,46 @@ $(TIMING_OUT)/$(DESIGN)_budget.sdc: constraints/$(DESIGN)_func.sdc $(OVERLAY)
 	@mkdir -p $(@D)
 	sed -e 's|build/flow/overlay/putian_qe_overlay.tcl|$(OVERLAY)|' $< > $@
 
-views-timing: $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(VIEWS)/$(DESIGN).v $(TIMING_OUT)/$(DESIGN)_plain.sdc \
-  $(TIMING_OUT)/$(DESIGN)_budget.sdc
+views-timing: $(LIBERTY_VIEWS) $(LIBERTY_EARLY_VIEWS) $(SPEF_VIEWS) $(VIEWS)/$(DESIGN).v \
+  $(TIMING_OUT)/$(DESIGN)_plain.sdc $(TIMING_OUT)/$(DESIGN)_budget.sdc
+	@rm -f $(foreach corner,$(TIMING_CORNERS),$(TIMING_OUT)/compare_$(corner).txt)
 	@for corner in $(TIMING_CORNERS); do \
 	  for side in budget flat model; do \
 	    sdc=$(TIMING_OUT)/$(DESIGN)_plain.sdc; if [ $$side = budget ]; then sdc=$(TIMING_OUT)/$(DESIGN)_budget.sdc; fi; \
-	    $(TIMING_RUN) TIMING_SIDE=$$side TIMING_SDC=$$sdc VIEW_CORNER=$$corner \
-	      sta -no_init -no_splash -exit scripts/model_timing.tcl > $(TIMING_OUT)/$${side}_$$corner.log 2>&1 \
+	    $(TIMING_RUN) TIMING_OUT=$(TIMING_OUT) TIMING_MODELS=$(VIEWS) TIMING_SIDE=$$side TIMING_SDC=$$sdc \
+	      VIEW_CORNER=$$corner sta -no_init -no_splash -exit scripts/model_timing.tcl \
+	      > $(TIMING_OUT)/$${side}_$$corner.log 2>&1 \
 	      || { tail -20 $(TIMING_OUT)/$${side}_$$corner.log; echo "views-timing: $$side at $$corner failed"; exit 1; }; \
 	  done; \
 	done
 	@cat $(foreach corner,$(TIMING_CORNERS),$(TIMING_OUT)/budget_$(corner).txt $(TIMING_OUT)/compare_$(corner).txt)
+	@status=0; for corner in $(TIMING_CORNERS); do \
+	  grep -q "^PASS $$corner output hold:" $(TIMING_OUT)/compare_$$corner.txt || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views-timing: PASS"; else echo "views-timing: FAIL"; fi; exit $$status
+
+# The late model stands in for the early one at each corner, which is how a top read the block before the early
+# models were written. Both corners must then fail on output hold.
+TIMING_FAULT := $(TIMING_OUT)/fault
+
+views-timing-fault: views-timing
+	@mkdir -p $(TIMING_FAULT)
+	@for corner in $(TIMING_CORNERS); do \
+	  late=$(VIEWS)/$(DESIGN)_$$corner.lib; \
+	  cp $$late $(TIMING_OUT)/ports_flat_$$corner.tsv $(TIMING_FAULT)/; \
+	  sed '1s/^library ($(DESIGN)_'$$corner')/library ($(DESIGN)_'$$corner'_early)/' $$late \
+	    > $(TIMING_FAULT)/$(DESIGN)_$${corner}_early.lib; \
+	  head -1 $(TIMING_FAULT)/$(DESIGN)_$${corner}_early.lib | grep -qF "library ($(DESIGN)_$${corner}_early)" \
+	    || { echo "views-timing-fault: the copy of $$late kept its library name"; exit 1; }; \
+	  $(TIMING_RUN) TIMING_OUT=$(TIMING_FAULT) TIMING_MODELS=$(TIMING_FAULT) TIMING_SIDE=model \
+	    TIMING_SDC=$(TIMING_OUT)/$(DESIGN)_plain.sdc VIEW_CORNER=$$corner \
+	    sta -no_init -no_splash -exit scripts/model_timing.tcl > $(TIMING_FAULT)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(TIMING_FAULT)/model_$$corner.log; echo "views-timing-fault: model at $$corner failed"; exit 1; }; \
+	  cat $(TIMING_FAULT)/compare_$$corner.txt; \
+	  grep -q "^FAIL $$corner output hold: model less flat" $(TIMING_FAULT)/compare_$$corner.txt \
+	    || { echo "views-timing-fault: the late model passed output hold at $$corner"; exit 1; }; \
+	done
+	@echo "views-timing-fault: failed as expected"
 
 finish-clean:
 	rm -rf $(FINAL) $(VIEWS)

@@ -4,6 +4,7 @@ read_spef $build/views/$design.spef
 set lib_name ${design}_$corner
 set raw_file $build/views/${lib_name}_raw.lib
 set lib_file $build/views/$lib_name.lib
+set early_file $build/views/${lib_name}_early.lib
 
 # FUNCTIONAL MODE WITH THE TREE BUILT
 # The constraints are the functional ones without port delays and drivers, so that no outside driver's delay
@@ -43,7 +44,8 @@ foreach line $lines {
 # PORT FIGURES
 # Each port is timed from or to an ideal edge of its related clock with no uncertainty and no outside load, as
 # write_timing_model times it: an input's setup is the period less its slack, its hold the negative hold slack,
-# and an output's delay the period less its slack. The reset inputs lose their bound, which the model leaves out.
+# an output's late delay the period less its slack and its early delay the hold slack. The reset inputs lose
+# their bound, which the model leaves out.
 set_clock_uncertainty 0 [all_clocks]
 set_load 0 [all_outputs]
 unset_path_exceptions -from [get_ports {rst_core_n rst_ring_n}]
@@ -67,7 +69,10 @@ proc port_figures {} {
     switch $type {
       setup_rising { set figure [expr {$period - [get_property $port slack_max_$edge]}] }
       hold_rising { set figure [expr {-[get_property $port slack_min_$edge]}] }
-      rising_edge { set figure [expr {$period - [get_property $port slack_max_$edge]}] }
+      rising_edge {
+        set figure [expr {$period - [get_property $port slack_max_$edge]}]
+        dict set figures [list $name early $edge] [get_property $port slack_min_$edge]
+      }
       default { error "timing model: no rule for $type arcs on $name" }
     }
     dict set figures $key $figure
@@ -113,14 +118,36 @@ if {$worst > 0.5} {
   error "timing model: the port figures miss the model's own arcs by [format %.2f $worst] ps at $worst_key"
 }
 
-# MODEL WITH THE OVERLAY
-# Checks and clock tree paths take the derated figures. A clock-to-output table is scaled by the ratio of the
-# derated to the plain delay, so that it holds the derated delay at the block's own load.
-set out {}
+# EARLY CLOCK TO OUTPUT
+# Each output's early delay must be a timed hold slack and no later than its late delay.
+dict for {key values} $arcs {
+  lassign $key name type edge
+  if {$type ne "rising_edge"} continue
+  foreach figures [list $plain $derated] {
+    set early_delay [dict get $figures [list $name early $edge]]
+    if {![string is double -strict $early_delay] || $early_delay > [dict get $figures $key] + 0.01} {
+      error "timing model: $name $edge has early delay $early_delay against late [dict get $figures $key]"
+    }
+  }
+}
+
+# MODELS WITH THE OVERLAY
+# Checks and clock tree paths take the derated figures in both models. A clock-to-output table is scaled by the
+# ratio of the derated to the plain late delay, so that it holds the derated late delay at the block's own load
+# in the late model and the derated early delay in the early one. The early table's load slope shrinks with it,
+# which reads a larger outside load slightly early, on the safe side for hold.
+proc scale_values {values ratio} {
+  return [join [lmap value [split $values ","] {format %.5f [expr {$value * $ratio}]}] ","]
+}
+set late {}
+set early {}
 set pin ""
 set kind ""
 foreach line $lines {
+  set early_line $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^(library \()(\w+)(\).*)$} $line -> head name tail]} {
+    set early_line "$head${name}_early$tail"
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] || [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
     set kind [list $pin $type $edge]
@@ -128,43 +155,47 @@ foreach line $lines {
     set kind ""
   } elseif {$kind ne "" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head values tail]} {
     if {$type eq "rising_edge"} {
-      set ratio [expr {[dict get $derated $kind] / [dict get $plain $kind]}]
-      set scaled {}
-      foreach value [split $values ","] {
-        lappend scaled [format %.5f [expr {$value * $ratio}]]
-      }
-      set line "$head[join $scaled ,]$tail"
+      set plain_delay [dict get $plain $kind]
+      set line "$head[scale_values $values [expr {[dict get $derated $kind] / $plain_delay}]]$tail"
+      set ratio [expr {[dict get $derated [list $pin early $edge]] / $plain_delay}]
+      set early_line "$head[scale_values $values $ratio]$tail"
     } else {
       set line [format "%s%.5f%s" $head [dict get $derated $kind] $tail]
+      set early_line $line
     }
     set kind ""
   } elseif {[regexp {^\s*comment\s*:} $line]} {
-    set line "  comment                        : \"$design at the $corner corner with the long-life overlay's derates\";"
+    set label "$design at the $corner corner with the long-life overlay's derates"
+    set line "  comment                        : \"$label, late clock to output\";"
+    set early_line "  comment                        : \"$label, early clock to output\";"
   } elseif {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> volts]} {
-    lappend out $line "  voltage_map (VDD, $volts);" "  voltage_map (VSS, 0);"
-    continue
+    set line [join [list $line "  voltage_map (VDD, $volts);" "  voltage_map (VSS, 0);"] "\n"]
+    set early_line $line
   }
-  lappend out $line
+  lappend late $line
+  lappend early $early_line
 }
 
 # SUPPLY PINS
 # The database's supply ports come out as signal inputs; they become the cell's power and ground pins.
-set text [join $out "\n"]
-foreach {supply type} {VDD primary_power VSS primary_ground} {
-  set pattern "    pin\\(\"$supply\"\\) \\{\n\[^\}\]*\n    \\}"
-  set replacement "    pg_pin(\"$supply\") {\n      voltage_name : \"$supply\";\n      pg_type : $type;\n    }"
-  if {![regsub $pattern $text $replacement text]} {
-    error "timing model: no supply pin $supply in $raw_file"
+foreach {file model} [list $lib_file $late $early_file $early] {
+  set text [join $model "\n"]
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern "    pin\\(\"$supply\"\\) \\{\n\[^\}\]*\n    \\}"
+    set replacement "    pg_pin(\"$supply\") {\n      voltage_name : \"$supply\";\n      pg_type : $type;\n    }"
+    if {![regsub $pattern $text $replacement text]} {
+      error "timing model: no supply pin $supply in $raw_file"
+    }
   }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
 }
-set handle [open $lib_file w]
-puts -nonewline $handle $text
-close $handle
 file delete $raw_file
 
 # FIGURES
 # The largest change that the derates made to each kind of arc, for the log.
-foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} {
+foreach type {setup_rising hold_rising rising_edge early min_clock_tree_path max_clock_tree_path} {
   set largest 0.0
   dict for {key figure} $derated {
     if {[lindex $key 1] ne $type} continue
@@ -175,3 +206,15 @@ foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock
   }
   puts [format "timing model: %s largest change by the derates %+.1f ps" $type $largest]
 }
+set widest 0.0
+set widest_key ""
+dict for {key values} $arcs {
+  lassign $key name type edge
+  if {$type ne "rising_edge"} continue
+  set spread [expr {[dict get $derated $key] - [dict get $derated [list $name early $edge]]}]
+  if {$spread > $widest} {
+    set widest $spread
+    set widest_key $key
+  }
+}
+puts [format "timing model: clock to output late less early up to %.1f ps (%s)" $widest $widest_key]

@@ -20,9 +20,30 @@ foreach name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 
 # DESIGN
 # The flat block with its extracted wires, or a top that holds the block's Liberty cell and takes every port
-# straight to a pin of its own.
+# straight to a pin of its own. The top reads the late model for setup and the early one for hold.
 if {$side eq "model"} {
-  read_liberty $views/${design}_$corner.lib
+  set models $::env(TIMING_MODELS)
+  read_liberty -max $models/${design}_$corner.lib
+  read_liberty -min $models/${design}_${corner}_early.lib
+
+  # The timer maps the early model's arcs onto the late model's by name, so both must hold the same pins and arcs.
+  set contents {}
+  foreach lib_name [list ${design}_$corner ${design}_${corner}_early] {
+    set items [lmap lib_pin [get_lib_pins $lib_name/$design/*] {
+      expr {"[get_name $lib_pin] [get_property $lib_pin direction]"}
+    }]
+    foreach arc_set [[get_lib_cells $lib_name/$design] timing_arc_sets] {
+      set from [expr {[$arc_set from] eq "NULL" ? "-" : [get_name [$arc_set from]]}]
+      foreach arc [$arc_set timing_arcs] {
+        lappend items "$from [get_name [$arc_set to]] [$arc_set role] [$arc from_edge_name] [$arc to_edge_name]"
+      }
+    }
+    lappend contents [lsort $items]
+  }
+  if {[lindex $contents 0] ne [lindex $contents 1] || ![llength [lindex $contents 0]]} {
+    error "model timing: the early model at $corner differs from the late one in its pins or arcs"
+  }
+
   set widths [dict create]
   set directions [dict create]
   foreach lib_pin [get_lib_pins ${design}_$corner/$design/*] {
@@ -148,6 +169,8 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set largest [dict create]
+set highest [dict create]
+set flat_only {}
 set report [open $out/compare_$corner.txt w]
 set handle [open $out/ports_model_$corner.tsv]
 while {[gets $handle line] >= 0} {
@@ -164,11 +187,17 @@ while {[gets $handle line] >= 0} {
     if {$model eq "" || $reference eq ""} {
       puts $report "$kind $name: timed on one side only (model '$model', flat '$reference')"
       dict lappend unmatched $kind $name
+      if {$kind eq "output hold" && $model eq ""} {
+        lappend flat_only $name
+      }
       continue
     }
     set difference [expr {$model - $reference}]
     if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
       dict set largest $kind [list $difference $name $model $reference]
+    }
+    if {![dict exists $highest $kind] || $difference > [lindex [dict get $highest $kind] 0]} {
+      dict set highest $kind [list $difference $name]
     }
   }
 }
@@ -191,4 +220,20 @@ if {[info exists unmatched]} {
     puts $report $line
   }
 }
+
+# OUTPUT HOLD
+# A top reads the block's outputs through the early models. An output whose hold slack the model reads more than
+# the limit above the flat block, or does not time at all, can hide a hold violation at a neighbour.
+set limit $::env(TIMING_HOLD_LIMIT)
+if {![dict exists $highest {output hold}]} {
+  set line "FAIL $corner output hold: no port timed on both sides"
+} elseif {[llength $flat_only]} {
+  set line "FAIL $corner output hold: [llength $flat_only] ports timed flat and not in the model"
+} else {
+  lassign [dict get $highest {output hold}] difference name
+  set line [format "%s %s output hold: model less flat at most %+.1f ps (%s), limit +%.1f ps" \
+    [expr {$difference > $limit ? "FAIL" : "PASS"}] $corner $difference $name $limit]
+}
+puts $line
+puts $report $line
 close $report
