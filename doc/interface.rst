@@ -369,7 +369,13 @@ the queue's fetch index and its new producer index once, in index order. The
 requests posted and not yet sent east must not exceed the queue's size, and
 4095 in a queue of 2^12, whose full and empty states have the same indices.
 Software keeps this by counting the requests whose completions it has not
-read. The sustained doorbell rate is one every two ``clk_core`` cycles.
+read. The sustained doorbell rate is one every two ``clk_core`` cycles while
+the block's fetch table has room. Once the table has been full, for example
+while misses hold work requests back, the queues left waiting are fetched in
+operations of their own, and the rate falls until they are served: 448 to 455
+doorbells in the 1000 cycles after the table fills in the testbench's
+``doorbell_rate`` run (seeds 1 to 4), then one every two cycles again. This
+falls short of the stated rate and is listed as open.
 
 Descriptor fetches
 ==================

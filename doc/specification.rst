@@ -300,7 +300,13 @@ while no fetch is outstanding, is dropped there and counted.
 A doorbell needs a read and a write of the single-port context macro, so the
 doorbell unit starts an operation at most every other cycle. The sustained
 doorbell rate is therefore 400 M/s. Since a fetch covers up to 8 work requests,
-this does not limit the work request rate.
+this does not limit the work request rate. A round-robin fetch and a rewind are
+operations too, and the operation arbiter takes its sources in turn. After the
+fetch table has been full, the pending queues' fetches take operations that
+doorbells would otherwise take, so the doorbell rate falls to 448 to 455 in the
+1000 cycles after the table fills (testbench run ``doorbell_rate``, seeds 1 to
+4) and recovers once the misses have drained, about 400 cycles later. This
+misses the stated rate.
 
 Completion merge
 ================

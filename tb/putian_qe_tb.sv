@@ -1139,7 +1139,9 @@ module putian_qe_tb;
   int endpoints[$];
   int queues[$];
 
-  task automatic configure_endpoint(int endpoint, int cq, int send_log, int receive_log);
+  // Each queue gets queue_pages host pages, 32 by default; a queue of 2^12
+  // work requests needs 64.
+  task automatic configure_endpoint(int endpoint, int cq, int send_log, int receive_log, int queue_pages = 32);
     endpoint_context_t value;
     value = '0;
     value.enabled = 1;
@@ -1147,8 +1149,8 @@ module putian_qe_tb;
     value.receive_log_size = 4'(receive_log);
     value.cq = CQ_BITS'(cq);
     value.pd = PD_MAIN;
-    value.send_base = HOST_PAGE_BITS'(28'h0100000 + endpoint * 64);
-    value.receive_base = HOST_PAGE_BITS'(28'h0100000 + endpoint * 64 + 32);
+    value.send_base = HOST_PAGE_BITS'(28'h0100000 + endpoint * 2 * queue_pages);
+    value.receive_base = HOST_PAGE_BITS'(28'h0100000 + endpoint * 2 * queue_pages + queue_pages);
     value.send_producer = model.posted[wq_of(endpoint, 0)];
     value.send_fetch = value.send_producer;
     value.receive_producer = model.posted[wq_of(endpoint, 1)];

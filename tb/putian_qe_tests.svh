@@ -148,6 +148,76 @@
     wait_idle();
   endtask
 
+  // DOORBELL RATE AFTER THE FETCH TABLE HAS FILLED
+  // The first requests miss, so wr_ready falls while the host keeps taking
+  // fetches, and the fetch table fills. Doorbells must still be taken at the
+  // stated rate of one every two cycles.
+  task automatic test_doorbell_rate();
+    longint first_offer;
+    longint window_start;
+    longint doorbells;
+    longint fetches;
+    int taken;
+    int wr_held;
+    bit ran_out;
+    make_keys(8, 0);
+    endpoints.delete();
+    queues = '{20};
+    configure_cq(20, 11, 12'd0);
+    for (int e = 20; e < 24; e++) begin
+      endpoints.push_back(e);
+      configure_endpoint(e, 20, 12, 12, 64);
+    end
+    set_enable(1);
+    te_complete = 0;
+    host_latency_min = 2;
+    host_latency_max = 30;
+    wait_drain();
+
+    // one new work request a doorbell, to a random queue
+    for (int i = 0; i < 1500; i++) begin
+      int wq;
+      wq = $urandom_range(1) ? receive_wq($urandom_range(3)) : send_wq($urandom_range(3));
+      void'(post(wq, build_request(wq, MODE_SPREAD)));
+      ring_work_doorbell(wq);
+    end
+    while (db_valid !== 1'b1) @(core_tick);
+    first_offer = cycle;
+
+    // The window opens in the first cycle after the ports show a full fetch
+    // table, 32 fetches taken at df_ whose work requests have not all been
+    // taken at wr_. From then on a doorbell can find no room for its fetch.
+    while (model.fetches.size() < FETCH_SLOTS && doorbell_queue.size() > 0) @(core_tick);
+    if (model.fetches.size() < FETCH_SLOTS) begin
+      fail("the fetch table never filled, so the rate was not measured");
+      wait_idle();
+      return;
+    end
+
+    // doorbells taken in 1000 cycles
+    window_start = cycle;
+    doorbells = accepted_doorbells;
+    fetches = model.fetches_issued;
+    wr_held = 0;
+    ran_out = 0;
+    while (cycle < window_start + 1000) begin
+      @(core_tick);
+      if (!pre_wr_ready) wr_held++;
+      if (doorbell_queue.size() == 0) ran_out = 1;
+    end
+    taken = int'(accepted_doorbells - doorbells);
+    $display("doorbell rate: fetch table full %0d cycles after the first doorbell offered", window_start - first_offer);
+    $display("doorbell rate: %0d doorbells taken in the next 1000 cycles, %0d fetches issued, wr_ready low in %0d cycles",
+             taken, model.fetches_issued - fetches, wr_held);
+    if (ran_out) fail("the doorbells ran out within the window");
+
+    // Half the cycles is the stated rate. The 20 below it cover the rewinds
+    // of gated queues, which take context operations too, and an operation
+    // cut by each end of the window.
+    if (taken < 480) fail($sformatf("%0d doorbells taken in 1000 cycles, at least 480 expected", taken));
+    wait_idle();
+  endtask
+
   // MISSES: FOUR ENTRIES OF ONE KEY, A SLOW MISS WITH ANOTHER QUEUE FLOWING,
   // MISSES FILLING THE PIPELINE
   task automatic test_misses();
@@ -504,12 +574,16 @@
     wait_idle();
   endtask
 
-  // A FULL QUEUE OVERFLOWS WHILE THE OTHERS FLOW
+  // A FULL QUEUE OVERFLOWS WHILE THE OTHERS FLOW, THEN TWO BLOCKED QUEUES
+  // OVERFLOW IN ONE CYCLE
   task automatic test_overflow();
     int stalled;
     logic [63:0] value;
     logic [31:0] word;
+    logic [31:0] overflows_before;
+    int records_before[2];
     longint start;
+    bit buffer_full;
     make_keys(4, 0);
     set_up(4, 4, 6, 6, 8);
     te_complete = 0;
@@ -547,6 +621,49 @@
     for (int i = 0; i < 60; i++) synthetic_completion(300, stalled);
     wait_idle();
     if (model.held[stalled].size() != 0) fail($sformatf("cq %0d still holds completions after its reset", stalled));
+
+    // Queues 0 and 1 hold two records and are never consumed. The third
+    // completion of each blocks it, the buffer then fills with their held
+    // completions, and both queues enter overflow at the same edge, which
+    // counts as two events. The counter still holds the stalled queue's
+    // event, so the pair is judged by how far it rises.
+    reg_read(REG_COUNTER + 16'(4 * COUNT_OVERFLOW), overflows_before);
+    for (int q = 0; q < 2; q++) records_before[q] = model.records[q];
+    cq_ready_percent = 100;
+    consumer_batch = 0;
+    configure_cq(0, 1, 12'd0);
+    configure_cq(1, 1, 12'd0);
+    model.overflow_allowed[0] = 1;
+    model.overflow_allowed[1] = 1;
+
+    // 200 completions on consecutive cycles, queues 0 and 1 in turn
+    start = cycle + 2;
+    for (int i = 0; i < 200; i++) synthetic_completion(40 + i % 2, i % 2, start + i);
+    buffer_full = 0;
+    while (te_pending() > 0) begin
+      @(core_tick);
+      if (!pre_cpl_ready) buffer_full = 1;
+    end
+    wait_idle();
+    if (!buffer_full) fail("cpl_ready never fell, so the completion buffer never filled");
+
+    for (int q = 0; q < 2; q++) begin
+      int records;
+      records = model.records[q] - records_before[q];
+      if (records != 2) fail($sformatf("cq %0d sent %0d records, its size is 2", q, records));
+      read_cq(q, value);
+      $display("overflow pair: cq %0d context %h, blocked %b overflow %b", q, value, value[62], value[63]);
+      if (!value[63]) fail($sformatf("cq %0d context %h: overflow not reported", q, value));
+    end
+    reg_read(REG_COUNTER + 16'(4 * COUNT_OVERFLOW), word);
+    $display("overflow pair: overflow counter reads %0d, %0d before the pair, expected a rise of 2", word,
+             overflows_before);
+    if (word - overflows_before != 2) begin
+      fail($sformatf("overflow counter rose by %0d, two queues entered overflow", word - overflows_before));
+    end
+
+    // both queues back from overflow
+    recover_overflows();
   endtask
 
   // PORT RULES AND ERRORS
@@ -1000,6 +1117,7 @@
       "invalidate": test_invalidate();
       "completion": test_completion();
       "overflow": test_overflow();
+      "doorbell_rate": test_doorbell_rate();
       "protocol": test_protocol();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
