@@ -177,7 +177,11 @@ Runs
      - A 16-record queue is never consumed while 675 completions flow to
        three others. It must send exactly 16 records, show overflow in its
        context and in counter 15, and work again after a context write.
-     - C1
+       Then two queues of 2 records, never consumed, take 200 completions on
+       consecutive cycles in turn. Both block, the buffer fills, and both
+       enter overflow at one edge: each sends 2 records, shows overflow in
+       its context, and counter 15 rises by 2.
+     - C1, two queues entering overflow together
      -
    * - ``protocol``
      - Protection failures of every kind, requests with a wrong tag or with
@@ -224,6 +228,14 @@ Runs
        changes with invalidations. ``+seed`` changes everything.
      - R8, S6
      -
+   * - ``doorbell_rate`` (``make doorbell-rate``, not in sign-off's twelve)
+     - Endpoints 20 to 23 with queues of 2^12, keys not cached, the host
+       taking every fetch at once and returning it in 2 to 30 cycles. 1500
+       single-request doorbells to the 8 queues back to back. From the cycle
+       after 32 fetches are outstanding at the ports, at least 480 doorbells
+       must be taken in 1000 cycles.
+     - doorbell rate after the fetch table fills
+     - fails, listed in signoff/pending
 
 Four-state simulation
 =====================
@@ -254,9 +266,9 @@ a four-state simulation of the elaborated design, not of the RTL text.
 Results
 =======
 
-All runs were made on the RTL with Verilator 5.046. The twelve runs take about
-10 s together, ``test=resets`` 3.8 s of it, ``test=workload`` and
-``test=core_reset`` 1.0 s each.
+All runs were made on the RTL of commit ``d7b4a08`` with Verilator 5.046. The
+twelve runs take about 13.5 s together, ``test=resets`` 6.0 s of it,
+``test=completion`` 1.3 s and ``test=workload`` 1.0 s.
 
 .. list-table::
    :header-rows: 1
@@ -275,24 +287,18 @@ All runs were made on the RTL with Verilator 5.046. The twelve runs take about
      - 8
    * - ``random_key_wr_per_kcycle``
      - reported
-     - 491
+     - 487
    * - ``doorbell_per_kcycle``
      - reported
      - 503
 
-Every run passes with seeds 1 to 6 except ``test=protocol``:
+Each of the twelve runs passes with every seed from 1 to 6 (72 runs).
 
-* Event counter 0 reads 8 less than the doorbells taken at the port, the 8
-  doorbells with an unknown offset or to a disabled endpoint. The bench takes
-  counter 0 as every doorbell taken, as counter 4 is every work request taken,
-  dropped ones included. *putian-qe interface* (section Events) must say which
-  is meant.
-* With seeds 4 and 5 the block fetches past the producer index. At seed 4 a
-  receive doorbell to endpoint 42 sets index 44 at cycle 5128, the fetch of
-  indices 40 to 43 follows at cycle 5133, and a fetch of 8 from index 44 at
-  cycle 5135, although nothing beyond 43 was posted. It happens again at
-  cycle 6410 (producer 64). Seed 5 shows the same at endpoint 190 (cycle
-  5765). The run is ``+test=protocol +seed=4``.
+The ``doorbell_rate`` run is kept out of the twelve and run by
+``make doorbell-rate`` at seeds 1 to 4. It fails at every seed: 448 to 455
+doorbells are taken in the 1000 cycles after the fetch table fills, against
+the 480 that it requires for one every two cycles. ``test=workload`` measures
+its doorbell figure from an idle block.
 
 In ``test=random`` every small completion queue overflows at some seeds. The
 consumer doorbells then wait at ``db_ready`` behind send and receive doorbells
