@@ -158,8 +158,8 @@ $(SDC_VIEWS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/sdc_%.sha
 # VIEWS READ BACK
 # LEF and Liberty in OpenROAD (scripts/check_views.tcl) against the netlists and the pin order, then the GDS in
 # KLayout against the LEF outline and pins (scripts/check_views_gds.py). Arguments: LEF, report folder.
-VIEWS_CHECK_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN)_physical.v
+VIEWS_CHECK_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIBERTY_VIEWS) $(LIBERTY_EARLY_VIEWS) \
+  $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v
 views_check_run = mkdir -p $(2); rm -f $(2)/views.txt $(2)/lef_pins.tsv $(2)/lef_outline.txt; status=0; \
   CHECK_VIEWS=$(VIEWS) CHECK_LEF=$(1) CHECK_OUT=$(2) $(OPENROAD) -log $(2)/views.log scripts/check_views.tcl \
     > $(2)/views.out 2>&1 || { status=1; grep -E '^(Error|\[ERROR)' $(2)/views.out; }; \

@@ -235,10 +235,14 @@ result lef_obstruction [expr {![llength $open_layers]}] [expr {[llength $open_la
   "not blocked over the outline: [join $open_layers {, }]" : "whole outline blocked on [join [lsort -unique $covered] {, }]"}]
 
 # LIBERTY
-# Each corner's model is read into the timer: its pins against the netlist, and its arcs by kind against the
-# other corners.
-set arc_sets [dict create]
+# Each corner's late and early model is read into the timer: its pins against the netlist, and its arcs by kind
+# against the other models.
+set models {}
 foreach corner $corners {
+  lappend models $corner ${corner}_early
+}
+set arc_sets [dict create]
+foreach corner $models {
   set file $views/${design}_$corner.lib
   if {![file exists $file]} {
     result liberty_$corner 0 "no $file"
@@ -285,8 +289,8 @@ foreach corner $corners {
   result liberty_$corner [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : \
     "[dict size $bits] pins, arcs [join [lmap {role count} $kinds {expr {"$count $role"}}] {, }]"}]
 }
-set reference [lindex $corners 0]
-foreach corner [lrange $corners 1 end] {
+set reference [lindex $models 0]
+foreach corner [lrange $models 1 end] {
   if {![dict exists $arc_sets $corner] || ![dict exists $arc_sets $reference]} continue
   set wrong [difference $reference [dict get $arc_sets $reference] $corner [dict get $arc_sets $corner]]
   result liberty_arcs_$corner [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : \
