@@ -9,9 +9,11 @@ ring, clocks, resets and scan at the south edge. These notes give what the
 neighbours and the chip must provide, and what the hand-off views hold. The
 records and the handshake are in *putian-qe interface*.
 
-Figures name the run that made them (see *Runs*). The views come from the
-chain of sign-off run S7 (route R7, ECO E10, threshold-voltage swap W2). The
-figures marked "views" were measured on those views by ``make views-timing``.
+Figures name the run that made them (see *Runs*). Most come from the chain
+of sign-off run S7 (route R7, ECO E10, threshold-voltage swap W2), the last
+one signed off. The scan chains and the timing model's table also give the
+views of W4 (route R9, ECO E12), the layout of sign-off run S9. The figures
+marked "views" were measured on views by ``make views-timing``.
 Every timing figure rests on the typical-only SRAM models with the overlay's
 macro derates, so it is an estimate.
 
@@ -321,28 +323,37 @@ from the clock edge at the port in both. The top reads the late model for
 setup and the early one for hold (``read_liberty -max`` and ``-min``), after
 checking that the two hold the same pins and arcs. The table gives the
 largest difference in port slack, model less flat, so a positive figure is an
-optimistic model. It was measured on the views of S7, which had the late
-model only (views).
+optimistic model. The first columns were measured on the views of W4 (the
+layout of sign-off run S9) with the early models, the last on the views of S7,
+which had the late model only (views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 26 26
 
    * - check
-     - SS
-     - FF
+     - SS (W4)
+     - FF (W4)
+     - S7, late model only
    * - input setup
-     - +8.6 ps (``ring_node_id[5]``), +7.4 ps on ``clk_core`` ports
-     - +5.6 ps (``ring_in_data[4]``), +2.5 ps on ``clk_core`` ports
+     - +11.0 ps (``ring_in_data[53]``)
+     - +6.6 ps (``ring_in_data[53]``)
+     - +8.6 ps SS, +5.6 ps FF
    * - input hold
-     - +3.6 ps (``wr_tag[1]``)
-     - -3.4 ps (``ring_in_data[4]``), +0.9 ps on ``clk_core`` ports
+     - -3.5 ps (``ring_in_data[53]``)
+     - -3.8 ps (``ring_in_data[51]``)
+     - +3.6 ps SS, -3.4 ps FF
    * - output setup (clock to output, late)
-     - +8.0 ps (``mem_rsp_ready``)
-     - +3.3 ps (``mem_rsp_ready``)
-   * - output hold, late model only
-     - +147.2 ps (``scan_out[0]``), +127.2 ps on functional ports
-     - +78.9 ps (``scan_out[0]``), +72.0 ps on functional ports
+     - +19.4 ps (``scan_out[3]``)
+     - +16.7 ps (``scan_out[3]``)
+     - +8.0 ps SS, +3.3 ps FF
+   * - output hold (clock to output, early)
+     - -0.2 ps at most (``ring_out_data[32]``), -15.2 ps at ``scan_out[3]``
+     - +2.7 ps at most (``scan_out[15]``), -14.1 ps at ``scan_out[3]``
+     - +147.2 ps SS, +78.9 ps FF (``scan_out[0]``)
+
+The largest output setup difference is at ``scan_out[3]``, the port with the
+largest slew (213 ps at SS in S9).
 
 The setup and hold checks of the inputs are scalars found with an ideal input
 edge, and the small differences are the driver's slope. With the late model
@@ -582,8 +593,8 @@ The block has 16 scan chains, stitched by location, each on one clock and
 without lockup latches. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. Every scan flop is an ``SDFHx1`` with only an inverted
 output, so a chain with an odd number of flops delivers its data inverted
-(chain lengths from the final netlist of W2, shifted by ``make scan-shift``
-in S7's own checks).
+(chain lengths from the final netlist of W4, shifted by ``make scan-shift``
+in S9's own checks).
 
 .. list-table::
    :header-rows: 1
@@ -593,25 +604,29 @@ in S7's own checks).
      - clock
      - flops each
      - data at ``scan_out``
-   * - 0, 2, 4, 6, 8, 10, 12
-     - ``clk_core``
-     - 1,845
-     - inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 0, 3, 6, 9, 12
      - ``clk_core``
      - 1,846
      - as shifted in
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk_core``
+     - 1,847
+     - inverted
    * - 15
      - ``clk_ring``
      - 133
      - inverted
 
-The chains hold 27,816 flops. The reset synchronizers are not scanned. A load
-takes 1,846 shift cycles, 18.5 us at 100 MHz. In mode ``shift`` both clocks
-run at 100 MHz with ``scan_en`` held high, and the scan ports have 40% of the
-10 ns period outside the block (4 ns), counted from the mean clock arrival.
-Shift timing has +5,031 ps of setup slack at SS and +14.1 ps of hold at SS and
-+5.0 ps at FF (S7).
+The chains hold 27,833 flops. The reset synchronizers are not scanned. A load
+takes 1,847 shift cycles, 18.5 us at 100 MHz. In mode ``shift`` both clocks
+run at 100 MHz, and the scan ports and ``scan_en`` have 40% of the 10 ns
+period outside the block (4 ns), counted from the mean clock arrival. In S9,
+shift hold passes (+26.1 ps at SS, +6.3 ps at FF), but setup at SS misses by
+777.6 ps from ``scan_en`` to the SE pins of 812 flops: the block's scan-enable
+net is a chain of about 100 buffers in series. Shift setup passes at TT
+(+1,559 ps) and FF. ``scan_out[1]`` and ``scan_out[3]`` switch with slews of
+171 and 213 ps at SS, over the 100 ps limit. Both are open items of the
+block (see the README).
 
 Keep-outs and routing over the block
 ====================================

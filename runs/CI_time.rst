@@ -53,3 +53,8 @@ time; the aim of 20 min needs a faster global placement, which changes the
 placed database and every run after it, and was not tried. Two place runs from
 the same stitched database at 8 threads differed in the mirroring of 2 of
 142,711 cells, with the same repair figures.
+
+Clean clones of ``8b3925c`` and ``fb15485`` passed ``.ci/run`` with an empty
+HOME in 59 and 61 min, exit code 0, sharing the cores with a layout run on 8
+to 12 threads and with testbench builds. Their mutant runs took 441 and
+562 s.

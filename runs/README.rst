@@ -24,7 +24,9 @@ run S7, the first to pass, are in *Runs E10, W2 and S7*. The scripted clock
 tree was tried in *Clock tree trials C11 to C19 and C21* on that placement, and the
 flow was then run again on the rewritten RTL with it in *Runs P6, C20 and
 G10*, with detailed route R8, the ECO E11 and the swap W3 in *Runs R8, E11, W3 and S8*. CI's time, before and after the function group ran beside the flow,
-is in *CI time*.
+is in *CI time*. The flow on the RTL with the counter-15 and doorbell
+changes and the shift constraints that time ``scan_en``, from placement to
+sign-off, is in *Runs P7, C23, G12, R9, E12, W4 and S9*.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +450,72 @@ is in *CI time*.
      - 143,564
      - 193.4 x 290.0
      - *Clock tree trials C11 to C19 and C21*
+   * - P7
+     - ``d7b4a08`` (``d7b4a08``)
+     - placement
+     - -4.1
+     - -0.014
+     - +18.5
+     - not run
+     - not run
+     - 134,730
+     - 193.4 x 290.0
+     - *Runs P7, C23, G12, R9, E12, W4 and S9*
+   * - C23
+     - ``d7b4a08`` (``d7b4a08``)
+     - scripted clock tree, scan order by tree, repair
+     - -10.6
+     - -0.030
+     - +8.1
+     - not run
+     - not run
+     - 141,739
+     - 193.4 x 290.0
+     - *Runs P7, C23, G12, R9, E12, W4 and S9*
+   * - G12
+     - ``d7b4a08`` (``d7b4a08``)
+     - global route and repair
+     - +13.8
+     - 0
+     - +11.1
+     - 0
+     - not run
+     - 143,180
+     - 193.4 x 290.0
+     - *Runs P7, C23, G12, R9, E12, W4 and S9*
+   * - R9
+     - ``d7b4a08`` (``d7b4a08``)
+     - detailed route, complete (87.8 min)
+     - +1.5 (ECO stage's extraction)
+     - 0
+     - +3.0
+     - 0 (layers)
+     - 0 router markers
+     - 143,180
+     - 193.4 x 290.0
+     - *Runs P7, C23, G12, R9, E12, W4 and S9*
+   * - E12
+     - ``d7b4a08`` (``d7b4a08``)
+     - ECO on R9: 4 delay cells, 7 drivers upsized, 22 nets rerouted in one router session
+     - +1.5 (ECO stage's extraction)
+     - 0
+     - +5.6
+     - 0 (layers)
+     - 0 router markers
+     - not read
+     - 193.4 x 290.0
+     - *Runs P7, C23, G12, R9, E12, W4 and S9*
+   * - W4
+     - ``d7b4a08`` (``d7b4a08``)
+     - threshold-voltage swap on E12 (nothing to swap); finish, GDS
+     - +1.5 (ECO stage's extraction)
+     - 0
+     - +5.6
+     - 0 (layers)
+     - 0 router markers
+     - not read
+     - 193.4 x 290.0
+     - *Runs P7, C23, G12, R9, E12, W4 and S9*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

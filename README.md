@@ -15,7 +15,7 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run W3 (route R8 with the ECO E11 and
+The picture is the final database of run W4 (route R9 with the ECO E12 and
 the scripted clock tree, see runs/), drawn by `make layout-picture`
 (scripts/layout_picture.py): macros by instance, standard-cell rows, pins by
 interface, and the M6 and M7 wire of the clock trunk nets in red; other
@@ -26,24 +26,30 @@ routing is hidden.
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
 propagated clocks and the parasitics that signoff extracts from the routed
-layout of the ECO run E10 on route R7 with the threshold-voltage swap W2 (whole sign-off run S7), unless the row names another run.
+layout of run W4 (route R9, ECO E12, on the RTL of commit `d7b4a08`; whole
+sign-off run S9), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | +3.4 ps (func); TT +221.0, FF +307.3; shift SS +5,031 ps | S7, met |
-| hold at SS and FF, 10 ps uncertainty | no violation | SS +14.1 ps, TT +17.2, FF +5.0 (func and shift) | S7, met |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | func +1.5 ps; TT +234.3, FF +315.7 | S9, met |
+| shift setup and hold, `scan_en` timed as a `clk_core` input (4 ns outside) | no violation at 100 MHz | setup at SS -777.6 ps from `scan_en` to 812 SE pins (the scan-enable net is a chain of about 100 buffers in series, 6.6 ns at SS); TT +1,559 ps, FF +2,682 ps; hold as in func | S9, not met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +26.1 ps, TT +17.7, FF +6.3 (func and shift) | S9, met |
+| data slew | 100 ps | `scan_out[3]` 212.6 ps and `scan_out[1]` 171.3 ps at SS, in both modes (chains 1 and 3 end about 200 um from their ports since the tree stage reorders them); no other pin over | S9, not met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
-| four random keys per request (reported) | none | 481 per 1000 cycles | bench `test=workload` |
-| doorbell rate (reported) | none | 503 per 1000 cycles (402 M/s) | bench `test=workload` |
+| four random keys per request (reported) | none | 487 per 1000 cycles | bench `test=workload` |
+| doorbell rate, from an idle block | one every two cycles | 503 per 1000 cycles (402 M/s) | bench `test=workload`, met |
+| doorbell rate, 1000 cycles after the fetch table fills | one every two cycles (at least 480 judged) | 448 to 455 per 1000 cycles, seeds 1 to 4; one every two cycles again about 400 cycles later (`make doorbell-rate`) | not met |
+| event counter 15, queues entering overflow together | each counted | two queues in one cycle count 2 (bench `test=overflow`) | met |
+| timing models, output hold against flat timing | model at most 5 ps optimistic (`make views-timing`) | see Timing model in doc/integration.rst | W4 views |
 | outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.99% routed | S4 |
-| cells | about 50,000 (plan estimate) | 122,162 after synthesis, 161,507 routed | S7 |
+| cells | about 50,000 (plan estimate) | 122,305 after synthesis, 143,184 standard cells routed | S9 |
 | SRAM macros | 12 | 12 | S4 |
-| SLVT share | at most 32% of cells | 3.01% (4,858 of 161,507 cells, clock tree cells SLVT; `make slvt-check`) | W2 |
+| SLVT share | at most 32% of cells | 1.57% (2,241 of 143,184 cells, clock tree cells SLVT; `make slvt-check`) | W4 |
 | core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (W3 final database, sign-off run S8's extracted parasitics): 36.6 ps at SS, 37.1 ps at FF (`make skew-check`); signoff's own clock_skew figure 29.0 ps, port skew 17.3 ps; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S8, met |
 | clock-pin slew | 60 ps | 35.1 ps at TT, no pin over | S7 |
-| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (R8): 376 trunk nets, 455.7 um (3.9%) of 11,807 um of trunk wire on M2 to M5 in 523 jogs of at most 3.9 um where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); S7 chain: 4,352 um (12.9%) on 1,112 nets, 196 pieces longer than 5 um | R8, W2; not met |
+| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (R9): 375 trunk nets, 468.4 um (3.8%) of 12,196 um of trunk wire on M2 to M5 in 517 jogs where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); R8: 455.7 um in 523 jogs | R9, R8; not met |
 | static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD (12.4 mV) | S7 |
 | power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S7 |
 | DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S7 |
@@ -52,36 +58,44 @@ layout of the ECO run E10 on route R7 with the threshold-voltage swap W2 (whole 
 
 ## Status
 
-`signoff run signoff/putian_qe.toml` passes on the full-size block: SIGNOFF
-PASS, 28 checks, both modes (`func`, `shift`) at every corner (run S7, on
-route R7 with the ECO E10 and the threshold-voltage swap W2, which had
-nothing to swap). The flow runs from RTL to a routed, filled layout with a
-GDS and every hand-off view; the ECO stage adds delay cells on the routed
-database and routes them in sessions of its own that restart after DRT-1231
-(flow/eco_route.tcl). Setup is met at every corner (+3.4 ps at SS, a thin
-margin), hold at every corner (+5.0 ps at FF), and no pin is over a slew or
-load limit. S7 was made on the RTL before the rewrite for Icarus and with the
-tree builder's clock tree. The flow now builds the clock tree by script and
-runs on the rewritten RTL: its chain (runs P6, C20, G10, R8, E11 and W3, at
-commit `b30c142`) went through a whole sign-off run, S8, in which all 28
-design checks pass in both modes at every corner (setup +1.6 ps at SS, hold
-+4.7 ps at FF, clock-pin slew 42.8 ps, IR drop 1.99%, no judged DRC marker)
-and only the record check fails, because runs/signoff.csv held S7's area,
-power and endpoint count. S8 is therefore not SIGNOFF PASS; a run with the
-renewed record is the next step, and the main branch adds the scan order by
-tree (trial C21), which that chain does not have. Two items stay open in
+The block is not signed off. The last whole sign-off run, S9, ran on the
+layout of the present RTL (commit `d7b4a08`: counter 15 counts every queue
+that enters overflow, a doorbell fetches under the round-robin room check
+while queues wait) with the shift constraints that time `scan_en`, from a
+work tree whose stage inputs are those of `d7b4a08` (runs P7, C23, G12, R9,
+E12 and W4, in runs/). It passes 28 of the design checks. Two fail, and both
+are listed in signoff/pending:
+
+- **slack**: setup in mode `shift` at SS misses by 777.6 ps from `scan_en` to
+  the SE pins of 812 flops. `scan_en` is now timed in `shift` as a `clk_core`
+  input. The flow's functional sessions leave it untimed, and placement's
+  repair buffered its net for fanout and slew as a chain of about 100
+  buffers in series, 6.6 ns at SS. Hold in `shift`, and setup at TT and FF,
+  pass.
+- **electrical**: `scan_out[3]` and `scan_out[1]` switch with 213 and 171 ps
+  of slew at SS (limit 100). The tree stage reorders each chain in tree
+  order, and chains 1 and 3 now end at flops about 200 um from their ports,
+  beyond the wire buffers that placement put on them.
+
+Both need a new layout run: `scan_en` timed at its shift budget in the flow,
+and each chain ended at the flop nearest its port with its port net repaired
+after the reorder. The last SIGNOFF PASS was S7, on the RTL before the Icarus
+rewrite and with the tree builder's clock tree. Functional setup (+1.5 ps at
+SS) and hold (+6.3 ps at FF) are met in S9. Other items stay open in
 signoff/pending: the clock trunk layers (short jogs at pins fail
-`make clock-layers`) and the trunk rule's single width.
+`make clock-layers`), the trunk rule's single width, and the doorbell rate
+after the fetch table has filled (`make doorbell-rate`).
 `make signoff` runs the whole chain: route, ECO, swap, finish, views, the
 sign-off command and the own checks.
 
-- **Function.** All twelve testbench runs pass on the RTL, and signoff's
+- **Function.** All twelve testbench runs pass on the RTL at seeds 1 to 6,
+  and the `doorbell_rate` run fails (`make doorbell-rate`). Signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
   models pass (`make model`, see doc/protocol_models.rst). The bench also
   passes on the synthesised and the clock-tree netlist (signoff gatesim,
   24 of 24), and that netlist is proved equal to the synthesised one and to
   the RTL (equiv, rtl), with structure and crossings clean.
-- **Size.** Synthesis gives 121,803 cells with 25,910 flip-flops, against the
+- **Size.** Synthesis gives 122,305 cells with 27,837 flip-flops (run S9), against the
   plan's 50,000. The plan under-counted its own storage: the miss buffer holds
   eight whole work requests with their fill data (about 8,000 flip-flops), the
   skid buffer eight translated requests (about 3,200), and the completion merge
@@ -156,10 +170,12 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to four sessions, flow/eco_route.tcl) and the threshold-voltage swap after it, which the finish reads |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make layout-picture` | runs/layout.png, drawn from the final database by scripts/layout_picture.py (OpenROAD's Python, KLayout's module) |
-| `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew on sign-off's extracted parasitics (so after a sign-off run), SLVT share, the scan shift simulation through all 16 chains, the four-state simulation of the RTL and the netlist, the views read back and the mutant proof |
+| `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew on sign-off's extracted parasitics (so after a sign-off run), SLVT share, the scan shift simulation through all 16 chains, the four-state simulation of the RTL and the netlist, the views read back, the timing models against flat timing, the mutant proof and the doorbell rate |
 | `make signoff` | the whole level from a clean checkout to GDS and the views, `signoff run` in every mode and corner, then the own checks (outside CI) |
 | `make skew-check SKEW_ESTIMATE=1 CHECK_DB=...` | core skew of a tree database on placement parasitics, an estimate for the tree stage that is never judged |
-| `make views-check`, `make views-check-fault`, `make views-timing` | the views read back in OpenROAD, OpenSTA and KLayout (and the check failing on a LEF without one pin); the Liberty model timed against flat timing at SS and FF |
+| `make views-check`, `make views-check-fault` | the views read back in OpenROAD, OpenSTA and KLayout, the late and early Liberty models included, and the check failing on a LEF without one pin |
+| `make views-timing`, `make views-timing-fault` | the Liberty models timed against flat timing at SS and FF (late model for setup, early model for hold); fails where the models read an output's hold more than 5 ps better than flat timing, and the fault case, with the late model read for hold, must fail |
+| `make doorbell-rate` | the bench's `doorbell_rate` run at seeds 1 to 4: doorbells taken in the 1000 cycles after the fetch table fills, against one every two cycles |
 | `make mutant-proof`, `make mutant-proof-fault` | the proof that the fetch table's surviving mutant is equal at the outputs (SymbiYosys), and its relaxed case, which must fail |
 | `make model` | the protocol models (outside CI) |
 | `make fourstate`, `make fourstate-elaborated`, `make fourstate-netlist`, `make fourstate-netlist-fault` | the four-state Icarus simulation, on the RTL text, on the elaborated design and on the final netlist, and the netlist run's planted fault |
