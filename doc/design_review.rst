@@ -22,7 +22,7 @@ R5 is closed by the four-state simulation of the final netlist of run R5.
 S4 is closed by the hold of sign-off run S7. R6 is still open, for the
 reason in its row. R5's four-state simulation now also runs on the RTL text.
 
-Rows T1 to T7 come from a review of the clock tree built by script
+Rows T8 and T9 come from sign-off run S9. Rows T1 to T7 come from a review of the clock tree built by script
 (specification, section Clocking), worked through the C19 tree of *Clock tree
 trials C11 to C19 and C21* on placement parasitics with clock wire at M5, as the skew
 check's estimate then read them (late arrivals at every pin: core skew
@@ -430,4 +430,30 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        the cap from that reading. Both headers are corrected.
      - sign-off's electrical check of clock pins against the overlay's 60 ps
        at SS and FF
+     - open
+   * - T8
+     - The flow times only the functional mode, with the case analysis on
+       ``scan_en`` lifted and no delay on the port, so no stage sees a delay
+       that the scan-enable net must meet. Placement's repair buffered the net
+       for fanout and slew as a chain of about 100 buffers in series, 6.6 ns
+       at SS. Sign-off run S9, the first to time ``scan_en`` in ``shift``,
+       reads -777.6 ps of setup at SS at 812 SE pins.
+     - high
+     - Proposed: give ``scan_en`` its shift budget in the flow's sessions
+       (a maximum delay from the port of the period less the outside 4 ns),
+       so that repair builds a tree, or build its tree by script.
+     - sign-off setup in ``shift`` at SS
+     - open
+   * - T9
+     - The tree stage takes each core chain's flops in tree order
+       (flow/scan_order.tcl) after placement has repaired the chain's wire to
+       its port. Chains 1 and 3 then end at flops about 200 um from
+       ``scan_out[1]`` and ``scan_out[3]``, beyond their wire buffers, and the
+       ECO's upsizing does not treat ports: 171 and 213 ps of slew at SS in
+       S9.
+     - high
+     - Proposed: end each chain at its present last flop, the one nearest
+       its port, when it is reordered, and repair the port nets after the
+       reorder.
+     - sign-off electrical check of the scan outputs
      - open

@@ -173,3 +173,25 @@ Worst slack of the other items:
      - +26.1 ps
      - +17.7 ps
      - +6.3 ps
+
+Own checks on W4
+----------------
+
+Run from the same work tree, beside S9 (``make`` for each)::
+
+    floorplan-check, floorplan-check-fault        pass
+    clock-layers                                  FAIL trunk_layers: 517 trunk pieces below M6
+    slvt-check                                    PASS slvt_share: 1.57% of 143184 cells are SLVT (2241)
+    scan-shift, scan-shift-fault                  SCAN SHIFT PASS: 16 chains; the fault fails as it should
+    fourstate, fourstate-netlist(-fault)          FOURSTATE PASS; the fault fails as it should
+    mutant-proof, mutant-proof-fault              pass
+    doorbell-rate                                 DOORBELL RATE FAIL: seeds 1 2 3 4 (448 to 455 taken)
+    views-timing                                  PASS slow output hold: model less flat at most -0.2 ps (ring_out_data[32])
+                                                  PASS fast output hold: model less flat at most +2.7 ps (scan_out[15])
+    views-timing-fault                            FAIL slow ... +121.5 ps (tx_valid); FAIL fast ... +66.4 ps: failed as expected
+    views-check, views-check-fault                views-check: PASS (six Liberty models); the fault fails as it should
+    skew-check (S9's parasitics)                  | slow | 27717 | 246.6 | 287.0 | 40.4 | 80 | PASS |
+                                                  | fast | 27717 | 162.6 | 200.9 | 38.2 | 80 | PASS |
+
+The clock-layer figures: 375 trunk nets, 12,196 um of trunk wire, 468.4 um
+(3.8%) on M2 to M5 in 517 jogs at pins (R8: 455.7 um in 523).

@@ -47,7 +47,7 @@ sign-off run S9), unless the row names another run.
 | cells | about 50,000 (plan estimate) | 122,305 after synthesis, 143,184 standard cells routed | S9 |
 | SRAM macros | 12 | 12 | S4 |
 | SLVT share | at most 32% of cells | 1.57% (2,241 of 143,184 cells, clock tree cells SLVT; `make slvt-check`) | W4 |
-| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (W3 final database, sign-off run S8's extracted parasitics): 36.6 ps at SS, 37.1 ps at FF (`make skew-check`); signoff's own clock_skew figure 29.0 ps, port skew 17.3 ps; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S8, met |
+| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (W4 final database, sign-off run S9's extracted parasitics): 40.4 ps at SS, 38.2 ps at FF over 27,717 pins (`make skew-check`); S8: 36.6 and 37.1 ps; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S9, met |
 | clock-pin slew | 60 ps | 35.1 ps at TT, no pin over | S7 |
 | clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (R9): 375 trunk nets, 468.4 um (3.8%) of 12,196 um of trunk wire on M2 to M5 in 517 jogs where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); R8: 455.7 um in 523 jogs | R9, R8; not met |
 | static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD (12.4 mV) | S7 |
