@@ -113,7 +113,14 @@ S9: sign-off
 from the work tree at ``5e44434`` (the flow's stage inputs are those of
 ``d7b4a08``).
 
-The run fails on two checks, both on scan ports and ``scan_en``::
+When this record was written, 76 min into the run, 21 checks had passed
+(lock, design, size, structure, placement, bench, coverage, equiv, grid,
+crossings, lvs, parasitics, corners, power, macros, gatesim, ir, mutants,
+drc, routing, rtl; antenna, frozen and rebuilt N/A). The timing audits of
+``func`` and ``shift`` at SS were still running, so clocks, exceptions,
+constrained, sdc and the record had no result, and runs/signoff.csv was not
+renewed. The verdict cannot be SIGNOFF PASS, since two checks fail, both on
+scan ports and ``scan_en``::
 
     FAIL  electrical   7 of 13 items passed, 1260 s
             fail slew/func/SS: 3 pins over; worst scan_out[3] 0.2126 ns (at most 0.1), scan_out[1] 0.1713 ns (at most 0.1)

@@ -63,8 +63,10 @@ layout of the present RTL (commit `d7b4a08`: counter 15 counts every queue
 that enters overflow, a doorbell fetches under the round-robin room check
 while queues wait) with the shift constraints that time `scan_en`, from a
 work tree whose stage inputs are those of `d7b4a08` (runs P7, C23, G12, R9,
-E12 and W4, in runs/). It passes 28 of the design checks. Two fail, and both
-are listed in signoff/pending:
+E12 and W4, in runs/). By the time of this commit 21 checks had passed and
+two had failed; the timing audits (clocks, exceptions, constrained, sdc) and
+the record were still running, so runs/signoff.csv still holds S7's figures.
+The two failures are listed in signoff/pending:
 
 - **slack**: setup in mode `shift` at SS misses by 777.6 ps from `scan_en` to
   the SE pins of 812 flops. `scan_en` is now timed in `shift` as a `clk_core`
@@ -92,9 +94,9 @@ sign-off command and the own checks.
   and the `doorbell_rate` run fails (`make doorbell-rate`). Signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
   models pass (`make model`, see doc/protocol_models.rst). The bench also
-  passes on the synthesised and the clock-tree netlist (signoff gatesim,
-  24 of 24), and that netlist is proved equal to the synthesised one and to
-  the RTL (equiv, rtl), with structure and crossings clean.
+  passes on the synthesised and the final netlist (signoff gatesim,
+  24 of 24 in S9), and that netlist is proved equal to the synthesised one
+  and to the RTL (equiv, rtl in S9), with structure and crossings clean.
 - **Size.** Synthesis gives 122,305 cells with 27,837 flip-flops (run S9), against the
   plan's 50,000. The plan under-counted its own storage: the miss buffer holds
   eight whole work requests with their fill data (about 8,000 flip-flops), the
