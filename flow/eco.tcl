@@ -1,8 +1,10 @@
 # ECO ON THE ROUTED DATABASE: EDITS
 # Timing is read with the router's wires extracted. Hold endpoints still under the margin get delay cells, and
-# setup endpoints under zero get resized cells (no new buffers, no cloning). Only the new and resized cells
-# move; the wires of every net on a cell that was added, resized or moved are taken out, and the incremental
-# global route gives them guides. This session writes the edited database; flow/eco_route.tcl routes it.
+# setup endpoints under zero get resized cells (no new buffers, no cloning). The scan_en net is then built
+# again as a tree, and long scan output nets get repeaters (flow/scan_enable_tree.tcl). Only the new and
+# resized cells move; the wires of every net on a cell that was added, resized or moved are taken out, and the
+# incremental global route gives them guides. This session writes the edited database; flow/eco_route.tcl
+# routes it.
 source flow/load_corners.tcl
 set_thread_count 12
 read_db $build/route/$design.odb
@@ -43,7 +45,8 @@ foreach scene {slow fast} {
 set renamed [rename_colliding_nets]
 
 source flow/eco_figures.tcl
-set summary [eco_figures before]
+source flow/scan_enable_tree.tcl
+set summary [concat [eco_figures before] [scan_enable_figures before]]
 puts [join $summary \n]
 
 # CELLS AS ROUTED
@@ -167,6 +170,10 @@ report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 > $out/h
 # S6), and at 10 ps run E9 put in 677 delay cells for 25 endpoints under zero.
 set added [mend_hold 5 2 HB4xp67_ASAP7_75t_L 100 {} {BUFx2_ASAP7_75t_R 50}]
 incr added [buffer_slow_delay_cells 90 BUFx2_ASAP7_75t_R 50]
+
+# SCAN ENABLE TREE AND SCAN OUTPUTS
+# After the timing edits, which read the extracted wires: the new nets have none until they are routed.
+set summary [concat $summary [rebuild_scan_enable_tree] [repeat_scan_outputs]]
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master stay where they are routed.

@@ -99,6 +99,7 @@ source flow/clock_nets.tcl
 source flow/hold_mend.tcl
 source flow/hold_scenes.tcl
 source flow/eco_figures.tcl
+source flow/scan_enable_tree.tcl
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -118,7 +119,7 @@ set file [open $out/summary_edit.txt]
 set summary [split [string trim [read $file]] \n]
 close $file
 lappend summary "eco_route_attempts $attempt" "eco_full_route $full"
-set summary [concat $summary [eco_figures after]]
+set summary [concat $summary [eco_figures after] [scan_enable_figures after]]
 set file [open $out/summary.txt w]
 puts $file [join $summary \n]
 close $file

@@ -198,7 +198,8 @@ $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/eco_extract.tcl flow/net_names.tcl flow/hold_scenes.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
+ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/eco_extract.tcl flow/scan_enable_tree.tcl \
+  flow/net_names.tcl flow/hold_scenes.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTED_DB) FORCE
