@@ -3,6 +3,8 @@
 # no cell moves and nothing is routed again. It follows the ECO with new cells (flow/eco.tcl and
 # flow/eco_route.tcl) and mends what that left without the router:
 # - a driver of a pin over its slew or load limit takes the next faster flavour (RVT to LVT, LVT to SLVT);
+# - on each setup path under 5 ps at SS, the slowest cell whose output keeps 15 ps of hold at FF takes the next
+#   faster flavour;
 # - on each hold path under zero at either corner, the LVT or SLVT cell nearest the endpoint whose output
 #   keeps at least the setup reserve takes the next slower flavour.
 # Timing is read on the routed wires as extracted at the end of flow/eco_route.tcl.
@@ -99,6 +101,58 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$swapped == 0} break
 }
 
+# SETUP
+# A full reroute of the ECO moves every wire, and the block has little setup slack to give (run E13).
+set setup_margin 5
+set hold_reserve 15
+set setup_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set paths [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  if {[llength $paths] == 0} break
+  # Every path is read before the first swap, which leaves the found paths stale.
+  set path_stages {}
+  foreach path $paths {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+          lappend stages [list [expr {$arrival - $previous}] $cell $pin]
+        }
+      }
+      set previous $arrival
+    }
+    lappend path_stages [lsort -real -decreasing -index 0 $stages]
+  }
+  set swapped 0
+  set done {}
+  foreach stages $path_stages {
+    foreach stage $stages {
+      lassign $stage delay cell pin
+      set name [get_full_name $cell]
+      if {[dict exists $done $name]} continue
+      set flavour [lindex [flavour_of [get_name [get_lib_cells -of_objects $cell]]] 1]
+      if {![dict exists $faster $flavour] || [dict get $faster $flavour] eq $flavour} continue
+      set_role_derates fast
+      set hold [get_property $pin slack_min]
+      set_role_derates slow
+      if {$hold < $hold_reserve} continue
+      if {[swap_flavour $cell [dict get $faster $flavour]]} {
+        dict set done $name 1
+        incr swapped
+        break
+      }
+    }
+  }
+  puts "eco swap: setup round $round, [llength $paths] paths under $setup_margin ps, $swapped cells swapped faster"
+  incr setup_swaps $swapped
+  if {$swapped == 0} break
+}
+
 # HOLD
 set slower {SL L L R}
 set reserve 15
@@ -145,7 +199,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$swapped == 0} break
 }
 
-lappend summary "eco_swap_slew_swaps $slew_swaps" "eco_swap_hold_swaps $hold_swaps"
+lappend summary "eco_swap_slew_swaps $slew_swaps" "eco_swap_setup_swaps $setup_swaps" "eco_swap_hold_swaps $hold_swaps"
 set summary [concat $summary [swap_figures after]]
 set_role_derates fast
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 > $out/hold_after.txt

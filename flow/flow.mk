@@ -198,6 +198,9 @@ $(ROUTED_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
+# A router stop on DRT-1231 (flow/eco_route.tcl) goes straight to the full route on the kept guides: in run E13
+# (1,625 nets, the scan_en tree among them) two incremental sessions each stopped in the third pass, about
+# 50 minutes in, at data pins of unchanged flops.
 ECO_INPUTS := $(ROUTED_DB) flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/eco_extract.tcl flow/scan_enable_tree.tcl \
   flow/net_names.tcl flow/hold_scenes.tcl flow/hold_drive.tcl $(LATE_COMMON) constraints/$(DESIGN)_func.sdc \
   $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
@@ -210,14 +213,14 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
 	rm -f $@ $(@D)/restarts.txt $(@D)/after.spef
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/eco_extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
-	@for attempt in 1 2 3 4; do \
-	  full=0; if [ $$attempt -eq 4 ]; then full=1; fi; \
+	@for attempt in 1 2; do \
+	  full=0; if [ $$attempt -eq 2 ]; then full=1; fi; \
 	  rc=0; $(FLOW_ENV) ECO_ROUTE_ATTEMPT=$$attempt ECO_FULL_ROUTE=$$full \
 	    $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl || rc=$$?; \
 	  if [ $$rc -eq 0 ]; then break; fi; \
 	  if [ $$rc -ne 3 ]; then echo "eco: router session $$attempt failed ($$rc)"; exit 1; fi; \
 	done; \
-	test -f $@ || { echo "eco: no routed database after four router sessions"; exit 1; }
+	test -f $@ || { echo "eco: no routed database after two router sessions"; exit 1; }
 	@if [ -f $(@D)/restarts.txt ]; then cat $(@D)/restarts.txt; fi
 	@cat $(@D)/summary.txt
 
