@@ -22,7 +22,7 @@ R5 is closed by the four-state simulation of the final netlist of run R5.
 S4 is closed by the hold of sign-off run S7. R6 is still open, for the
 reason in its row. R5's four-state simulation now also runs on the RTL text.
 
-Rows T8 and T9 come from sign-off run S9. Rows T1 to T7 come from a review of the clock tree built by script
+Rows T8 and T9 come from sign-off run S9, and T10 from S10. Rows T1 to T7 come from a review of the clock tree built by script
 (specification, section Clocking), worked through the C19 tree of *Clock tree
 trials C11 to C19 and C21* on placement parasitics with clock wire at M5, as the skew
 check's estimate then read them (late arrivals at every pin: core skew
@@ -439,11 +439,15 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        at SS. Sign-off run S9, the first to time ``scan_en`` in ``shift``,
        reads -777.6 ps of setup at SS at 812 SE pins.
      - high
-     - Proposed: give ``scan_en`` its shift budget in the flow's sessions
-       (a maximum delay from the port of the period less the outside 4 ns),
-       so that repair builds a tree, or build its tree by script.
-     - sign-off setup in ``shift`` at SS
-     - open
+     - Fixed in the ECO stage (flow/scan_enable_tree.tcl): placement's
+       2,121 buffers on the net are taken out and the net is built again
+       as a tree by location, 1,578 cells with repeaters on branches over
+       40 um. Run E13 reads 664 ps from the port to the latest SE pin at SS
+       (6,651 ps before). The stages before the ECO still leave ``scan_en``
+       untimed.
+     - sign-off setup in ``shift`` at SS: +4,981.5 ps at the SE pins in
+       S10, +4,694.8 ps over the mode
+     - closed
    * - T9
      - The tree stage takes each core chain's flops in tree order
        (flow/scan_order.tcl) after placement has repaired the chain's wire to
@@ -452,8 +456,21 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        ECO's upsizing does not treat ports: 171 and 213 ps of slew at SS in
        S9.
      - high
-     - Proposed: end each chain at its present last flop, the one nearest
-       its port, when it is reordered, and repair the port nets after the
-       reorder.
-     - sign-off electrical check of the scan outputs
+     - Fixed in the ECO stage (flow/scan_enable_tree.tcl): a scan output
+       net whose driver lies over 40 um from its port gets repeaters along
+       the way, four each on ``scan_out[1]`` and ``scan_out[3]`` in run E13.
+       The chains still end where the tree order leaves them.
+     - sign-off electrical check of the scan outputs: no scan output over
+       the limit in S10
+     - closed
+   * - T10
+     - The tree builder places ``clk_ring``'s root buffer in the middle of
+       the ring's flops, at (112.6, 87.5) um, about 144 um of wire from the
+       ``clk_ring`` port, and no stage repairs the wire of a port. Its input
+       switches with 101.6 ps at SS in S10 (105.0 ps in E12's reading).
+     - low
+     - Proposed: a buffer beside the ``clk_ring`` port, or the root moved
+       toward it, and the two nets routed again. The ring's flops all hang
+       below the root, so their skew does not change.
+     - sign-off electrical check at SS
      - open

@@ -11,9 +11,11 @@ records and the handshake are in *putian-qe interface*.
 
 Figures name the run that made them (see *Runs*). Most come from the chain
 of sign-off run S7 (route R7, ECO E10, threshold-voltage swap W2), the last
-one signed off. The scan chains and the timing model's table also give the
-views of W4 (route R9, ECO E12), the layout of sign-off run S9. The figures
-marked "views" were measured on views by ``make views-timing``.
+one signed off. The timing model's table gives the views of W4 (route R9,
+ECO E12), the layout of sign-off run S9; the views of W5 (ECO E13, the
+layout of sign-off run S10) were not built again for this note. The scan
+chains and the scan timing come from W5 and S10. The figures marked "views"
+were measured on views by ``make views-timing``.
 Every timing figure rests on the typical-only SRAM models with the overlay's
 macro derates, so it is an estimate.
 
@@ -593,8 +595,8 @@ The block has 16 scan chains, stitched by location, each on one clock and
 without lockup latches. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. Every scan flop is an ``SDFHx1`` with only an inverted
 output, so a chain with an odd number of flops delivers its data inverted
-(chain lengths from the final netlist of W4, shifted by ``make scan-shift``
-in S9's own checks).
+(chain lengths from the final netlist of W5, shifted by ``make scan-shift``
+beside S10).
 
 .. list-table::
    :header-rows: 1
@@ -620,13 +622,13 @@ in S9's own checks).
 The chains hold 27,833 flops. The reset synchronizers are not scanned. A load
 takes 1,847 shift cycles, 18.5 us at 100 MHz. In mode ``shift`` both clocks
 run at 100 MHz, and the scan ports and ``scan_en`` have 40% of the 10 ns
-period outside the block (4 ns), counted from the mean clock arrival. In S9,
-shift hold passes (+26.1 ps at SS, +6.3 ps at FF), but setup at SS misses by
-777.6 ps from ``scan_en`` to the SE pins of 812 flops: the block's scan-enable
-net is a chain of about 100 buffers in series. Shift setup passes at TT
-(+1,559 ps) and FF. ``scan_out[1]`` and ``scan_out[3]`` switch with slews of
-171 and 213 ps at SS, over the 100 ps limit. Both are open items of the
-block (see the README).
+period outside the block (4 ns), counted from the mean clock arrival. In S10,
+shift setup passes with +4,694.8 ps at SS, hold with +25.3 ps at SS and
++5.4 ps at FF. ``scan_en`` drives the SE pins of the 27,833 scan flops and the
+test enables of 1,551 clock gates through a tree of 1,578 buffers; its latest
+pin is 664 ps after the port at SS and its earliest 245 ps at FF (ECO E13's
+extraction), which leaves +4,981.5 ps of setup at SS. The scan outputs switch
+within the 100 ps limit.
 
 Keep-outs and routing over the block
 ====================================

@@ -26,7 +26,9 @@ flow was then run again on the rewritten RTL with it in *Runs P6, C20 and
 G10*, with detailed route R8, the ECO E11 and the swap W3 in *Runs R8, E11, W3 and S8*. CI's time, before and after the function group ran beside the flow,
 is in *CI time*. The flow on the RTL with the counter-15 and doorbell
 changes and the shift constraints that time ``scan_en``, from placement to
-sign-off, is in *Runs P7, C23, G12, R9, E12, W4 and S9*.
+sign-off, is in *Runs P7, C23, G12, R9, E12, W4 and S9*, and the ECO on R9 that
+builds the ``scan_en`` tree, with its swap and sign-off run, in *Runs E13, W5
+and S10*.
 
 .. list-table::
    :header-rows: 1
@@ -516,6 +518,28 @@ sign-off, is in *Runs P7, C23, G12, R9, E12, W4 and S9*.
      - not read
      - 193.4 x 290.0
      - *Runs P7, C23, G12, R9, E12, W4 and S9*
+   * - E13
+     - ``8051714`` (``d7b4a08``)
+     - ECO on R9: the E12 edits, then the ``scan_en`` tree (1,578 cells for 2,121) and 8 scan output repeaters; two incremental router sessions stopped on DRT-1231, the full route on the kept guides clean in 80.4 min
+     - +2.3 (its own extraction)
+     - 0
+     - +5.4
+     - 0 (layers)
+     - 0 router markers
+     - 142,649
+     - 193.4 x 290.0
+     - *Runs E13, W5 and S10*
+   * - W5
+     - ``8051714`` (``d7b4a08``)
+     - threshold-voltage swap on E13 (one cell faster for setup); finish, GDS
+     - +6.8 (E13's extraction); S10: +6.8
+     - 0
+     - +5.4
+     - 0 (layers)
+     - 0 router markers
+     - 142,649
+     - 193.4 x 290.0
+     - *Runs E13, W5 and S10*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

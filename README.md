@@ -15,7 +15,7 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run W4 (route R9 with the ECO E12 and
+The picture is the final database of run W5 (route R9 with the ECO E13 and
 the scripted clock tree, see runs/), drawn by `make layout-picture`
 (scripts/layout_picture.py): macros by instance, standard-cell rows, pins by
 interface, and the M6 and M7 wire of the clock trunk nets in red; other
@@ -26,15 +26,15 @@ routing is hidden.
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
 propagated clocks and the parasitics that signoff extracts from the routed
-layout of run W4 (route R9, ECO E12, on the RTL of commit `d7b4a08`; whole
-sign-off run S9), unless the row names another run.
+layout of run W5 (route R9, ECO E13 with its full reroute, on the RTL of
+commit `d7b4a08`; whole sign-off run S10), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | func +1.5 ps; TT +234.3, FF +315.7 | S9, met |
-| shift setup and hold, `scan_en` timed as a `clk_core` input (4 ns outside) | no violation at 100 MHz | setup at SS -777.6 ps from `scan_en` to 812 SE pins (the scan-enable net is a chain of about 100 buffers in series, 6.6 ns at SS); TT +1,559 ps, FF +2,682 ps; hold as in func | S9, not met |
-| hold at SS and FF, 10 ps uncertainty | no violation | SS +26.1 ps, TT +17.7, FF +6.3 (func and shift) | S9, met |
-| data slew | 100 ps | `scan_out[3]` 212.6 ps and `scan_out[1]` 171.3 ps at SS, in both modes (chains 1 and 3 end about 200 um from their ports since the tree stage reorders them); no other pin over | S9, not met |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | func +6.8 ps; TT +232.8, FF +314.6 | S10, met |
+| shift setup and hold, `scan_en` timed as a `clk_core` input (4 ns outside) | no violation at 100 MHz | setup at SS +4,694.8 ps (`scan_en` to the SE pins +4,981.5 ps, through the tree that the ECO builds), TT +5,124.7, FF +5,334.5; hold as in func. S9, with the chained `scan_en` net: -777.6 ps at SS | S10, met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +25.3 ps, TT +17.1, FF +5.4 (func and shift) | S10, met |
+| data slew | 100 ps | `clkbuf_0_clk_ring/A` 101.6 ps at SS in both modes (the `clk_ring` root buffer sits about 144 um of wire from its port); the scan outputs are under the limit since the ECO repeats them (S9: `scan_out[3]` 212.6 ps); no other pin over | S10, not met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
@@ -44,12 +44,12 @@ sign-off run S9), unless the row names another run.
 | event counter 15, queues entering overflow together | each counted | two queues in one cycle count 2 (bench `test=overflow`) | met |
 | timing models, output hold against flat timing | model at most 5 ps optimistic (`make views-timing`) | see Timing model in doc/integration.rst | W4 views |
 | outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.99% routed | S4 |
-| cells | about 50,000 (plan estimate) | 122,305 after synthesis, 143,184 standard cells routed | S9 |
+| cells | about 50,000 (plan estimate) | 122,305 after synthesis, 142,649 standard cells routed (the ECO's `scan_en` tree has 543 cells fewer than placement's buffers; the scan outputs gain 8 repeaters) | S10 |
 | SRAM macros | 12 | 12 | S4 |
-| SLVT share | at most 32% of cells | 1.57% (2,241 of 143,184 cells, clock tree cells SLVT; `make slvt-check`) | W4 |
-| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (W4 final database, sign-off run S9's extracted parasitics): 40.4 ps at SS, 38.2 ps at FF over 27,717 pins (`make skew-check`); S8: 36.6 and 37.1 ps; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S9, met |
+| SLVT share | at most 32% of cells | 1.57% (2,240 of 142,649 cells, clock tree cells SLVT; `make slvt-check`) | W5 |
+| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (W5 final database, sign-off run S10's extracted parasitics): 40.6 ps at SS, 38.1 ps at FF over 27,717 pins (`make skew-check`); S9: 40.4 and 38.2 ps; S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S10, met |
 | clock-pin slew | 60 ps | 35.1 ps at TT, no pin over | S7 |
-| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (R9): 375 trunk nets, 468.4 um (3.8%) of 12,196 um of trunk wire on M2 to M5 in 517 jogs where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); R8: 455.7 um in 523 jogs | R9, R8; not met |
+| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (E13's full reroute): 375 trunk nets, 470.3 um (3.9%) of 12,200.5 um of trunk wire on M2 to M5 in 530 jogs where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); R9: 468.4 um in 517 jogs | W5, R9; not met |
 | static IR drop | 3% per rail | 2.04% on VSS (14.3 mV), 1.77% on VDD (12.4 mV) | S7 |
 | power (reported) | none | 84.2 mW at TT (macros 50.7 mW) | S7 |
 | DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S7 |
@@ -58,37 +58,35 @@ sign-off run S9), unless the row names another run.
 
 ## Status
 
-The block is not signed off. The last whole sign-off run, S9, ran on the
-layout of the present RTL (commit `d7b4a08`: counter 15 counts every queue
-that enters overflow, a doorbell fetches under the round-robin room check
-while queues wait) with the shift constraints that time `scan_en`, from a
-work tree whose stage inputs are those of `d7b4a08` (runs P7, C23, G12, R9,
-E12 and W4, in runs/). By the time of this commit 21 checks had passed and
-two had failed; the timing audits (clocks, exceptions, constrained, sdc) and
-the record were still running, so runs/signoff.csv still holds S7's figures.
-The two failures are listed in signoff/pending:
+The block is not signed off. The last whole sign-off run, S10, ran on the
+layout of the present RTL (commit `d7b4a08`) after the ECO E13, which builds
+the `scan_en` net again as a tree and puts repeaters on the long scan output
+nets (flow/scan_enable_tree.tcl), from a work tree whose stage inputs are
+those of `8051714` (runs E13, W5 and S10 in runs/). By the time of this
+commit, 25 minutes into the run, 14 checks had passed (lock, design, size,
+bench, placement, structure, grid, coverage, equiv, crossings, lvs,
+parasitics, corners, macros), and the others were still running, so
+runs/signoff.csv still holds S7's figures. Two checks have a result other
+than a pass:
 
-- **slack**: setup in mode `shift` at SS misses by 777.6 ps from `scan_en` to
-  the SE pins of 812 flops. `scan_en` is now timed in `shift` as a `clk_core`
-  input. The flow's functional sessions leave it untimed, and placement's
-  repair buffered its net for fanout and slew as a chain of about 100
-  buffers in series, 6.6 ns at SS. Hold in `shift`, and setup at TT and FF,
-  pass.
-- **electrical**: `scan_out[3]` and `scan_out[1]` switch with 213 and 171 ps
-  of slew at SS (limit 100). The tree stage reorders each chain in tree
-  order, and chains 1 and 3 now end at flops about 200 um from their ports,
-  beyond the wire buffers that placement put on them.
+- **slack** passes every timing item: setup in `shift` at SS is +4,694.8 ps
+  (S9: -777.6 ps from `scan_en`), and `scan_en` reaches its SE pins with
+  +4,981.5 ps to spare. The check still fails on one item: the pending row
+  for that miss, written before the run, now names a passing item, and
+  signoff fails a row with nothing under it. The row is taken out of
+  signoff/pending at this commit.
+- **electrical** is open on one pin: `clkbuf_0_clk_ring/A`, the input of
+  `clk_ring`'s root buffer, switches with 101.6 ps at SS (limit 100). The
+  tree builder placed that root in the middle of the ring's flops, about
+  144 um of wire from the port, and no stage repairs a port's wire. The scan
+  outputs pass (S9: 212.6 ps at `scan_out[3]`).
 
-Both need a new layout run: `scan_en` timed at its shift budget in the flow,
-and each chain ended at the flop nearest its port with its port net repaired
-after the reorder. The last SIGNOFF PASS was S7, on the RTL before the Icarus
-rewrite and with the tree builder's clock tree. Functional setup (+1.5 ps at
-SS) and hold (+6.3 ps at FF) are met in S9. Other items stay open in
-signoff/pending: the clock trunk layers (short jogs at pins fail
-`make clock-layers`), the trunk rule's single width, and the doorbell rate
-after the fetch table has filled (`make doorbell-rate`).
-`make signoff` runs the whole chain: route, ECO, swap, finish, views, the
-sign-off command and the own checks.
+The last SIGNOFF PASS was S7, on the RTL before the Icarus rewrite and with
+the tree builder's clock tree. Other items stay open in signoff/pending: the
+clock trunk layers (short jogs at pins fail `make clock-layers`), the trunk
+rule's single width, and the doorbell rate after the fetch table has filled
+(`make doorbell-rate`). `make signoff` runs the whole chain: route, ECO,
+swap, finish, views, the sign-off command and the own checks.
 
 - **Function.** All twelve testbench runs pass on the RTL at seeds 1 to 6,
   and the `doorbell_rate` run fails (`make doorbell-rate`). Signoff's
@@ -96,7 +94,7 @@ sign-off command and the own checks.
   models pass (`make model`, see doc/protocol_models.rst). The bench also
   passes on the synthesised and the final netlist (signoff gatesim,
   24 of 24 in S9), and that netlist is proved equal to the synthesised one
-  and to the RTL (equiv, rtl in S9), with structure and crossings clean.
+  and to the RTL (equiv in S10, rtl in S9), with structure and crossings clean.
 - **Size.** Synthesis gives 122,305 cells with 27,837 flip-flops (run S9), against the
   plan's 50,000. The plan under-counted its own storage: the miss buffer holds
   eight whole work requests with their fill data (about 8,000 flip-flops), the
@@ -124,7 +122,10 @@ sign-off command and the own checks.
   22 ps of setup in G7). On the routed layout the ECO stage mends hold with
   delay cells on the extracted wires (margin 5 ps), and the swap stage moves
   cells between threshold-voltage flavours where that suffices (runs E10,
-  W2 and S7).
+  W2 and S7): for slews, for setup under 5 ps at SS, and for hold. The stages
+  before the ECO leave `scan_en` untimed, so the ECO takes out placement's
+  buffers on its net and builds it again as a tree by location: 1,578
+  buffers, 664 ps from the port to the latest SE pin at SS (run E13).
 - **Four-state simulation.** `make fourstate` simulates the RTL in Icarus
   through power-up, a core reset and a ring reset and passes: no control output
   is unknown after the reset table's edges. Four work-path files were rewritten
@@ -169,7 +170,7 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, then the floorplan and scan check with its planted faults and `signoff run --early` on the placed database, side by side (runs/CI_time.rst) |
-| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to four sessions, flow/eco_route.tcl) and the threshold-voltage swap after it, which the finish reads |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (timing edits, then the `scan_en` tree and the scan output repeaters; its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to two sessions, the second a full route on the kept guides, flow/eco_route.tcl) and the threshold-voltage swap after it (slews, setup, hold), which the finish reads |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make layout-picture` | runs/layout.png, drawn from the final database by scripts/layout_picture.py (OpenROAD's Python, KLayout's module) |
 | `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew on sign-off's extracted parasitics (so after a sign-off run), SLVT share, the scan shift simulation through all 16 chains, the four-state simulation of the RTL and the netlist, the views read back, the timing models against flat timing, the mutant proof and the doorbell rate |
