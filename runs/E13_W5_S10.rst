@@ -109,10 +109,23 @@ from the work tree at ``8051714``, with ``make scan-shift``,
 ``checks-fault`` one after another beside it. The pending list of the run was
 the one of ``8051714``, which still held S9's two rows.
 
-When this record was written, 25 minutes into the run, 14 checks had passed
+When this record was written, 80 minutes into the run, 21 checks had passed
 (lock, design, size, bench, placement, structure, grid, coverage, equiv,
-crossings, lvs, parasitics, corners, macros; antenna, frozen and rebuilt
-N/A), and the others were still running.
+crossings, lvs, parasitics, corners, macros, power, gatesim, mutants, drc,
+ir, routing, rtl; antenna, frozen and rebuilt N/A). The timing audit of
+``shift`` at SS was still running (that of ``func`` had ended), so clocks,
+exceptions, constrained, sdc and the record had no result, and
+runs/signoff.csv was not renewed::
+
+    PASS  gatesim      24 of 24 items passed, 2331 s
+    PASS  mutants      5 of 5 items passed, 2650 s
+    PASS  drc          3 of 3 items passed, 2693 s
+    PASS  ir           2 of 2 items passed, 2804 s
+    PASS  routing      6 of 6 items passed, 3500 s
+    PASS  rtl          7 of 7 items passed, 3912 s
+
+The verdict cannot be SIGNOFF PASS: the slack check fails on the pending row
+of S9 that the run read, and electrical is open.
 
 The slack check passes every timing item and fails on its pending row alone::
 
@@ -182,8 +195,9 @@ without its rule, a trunk piece below M6, core skew of 201.3 ps at SS and
 
 The clock-layer figures: 375 trunk nets, 12,200.5 um of trunk wire,
 470.3 um (3.9%) on M2 to M5 in 530 jogs at pins (R9: 468.4 um in 517). The
-views of W5 were not built, so views-check and views-timing were not run on
-them; their last results are W4's (*Runs P7, C23, G12, R9, E12, W4 and S9*).
+views of W5 were still being written when this record was made, so
+views-check and views-timing were not run on them; their last results are
+W4's (*Runs P7, C23, G12, R9, E12, W4 and S9*).
 The floorplan check, the four-state simulation of the RTL, the mutant proof
 and the doorbell rate read only the placed database or the RTL, which E13
 leaves as they were, and were not run again.

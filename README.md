@@ -63,9 +63,11 @@ layout of the present RTL (commit `d7b4a08`) after the ECO E13, which builds
 the `scan_en` net again as a tree and puts repeaters on the long scan output
 nets (flow/scan_enable_tree.tcl), from a work tree whose stage inputs are
 those of `8051714` (runs E13, W5 and S10 in runs/). By the time of this
-commit, 25 minutes into the run, 14 checks had passed (lock, design, size,
+commit, 80 minutes into the run, 21 checks had passed (lock, design, size,
 bench, placement, structure, grid, coverage, equiv, crossings, lvs,
-parasitics, corners, macros), and the others were still running, so
+parasitics, corners, macros, power, gatesim, mutants, drc, ir, routing,
+rtl). The timing audit of `shift` at SS was still running, so clocks,
+exceptions, constrained, sdc and the record had no result, and
 runs/signoff.csv still holds S7's figures. Two checks have a result other
 than a pass:
 
@@ -93,8 +95,8 @@ swap, finish, views, the sign-off command and the own checks.
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
   models pass (`make model`, see doc/protocol_models.rst). The bench also
   passes on the synthesised and the final netlist (signoff gatesim,
-  24 of 24 in S9), and that netlist is proved equal to the synthesised one
-  and to the RTL (equiv in S10, rtl in S9), with structure and crossings clean.
+  24 of 24 in S10), and that netlist is proved equal to the synthesised one
+  and to the RTL (equiv, rtl in S10), with structure and crossings clean.
 - **Size.** Synthesis gives 122,305 cells with 27,837 flip-flops (run S9), against the
   plan's 50,000. The plan under-counted its own storage: the miss buffer holds
   eight whole work requests with their fill data (about 8,000 flip-flops), the
