@@ -1,10 +1,10 @@
 # FINISH AND HAND-OFF VIEWS
-# The finish reads the clock port buffers (flow/port_buffer.tcl), which follow the threshold-voltage swap
+# The finish reads the clock mends (flow/clock_mend.tcl), which follow the threshold-voltage swap
 # (flow/eco_swap.tcl), which follows the ECO with new cells on the routed database (flow/eco.tcl and
-# flow/eco_route.tcl). FINISH_IN=$(FLOW_BUILD)/eco_swap/$(DESIGN).odb takes the layout without the port
-# buffers, FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb the ECO without the swap, and
+# flow/eco_route.tcl). FINISH_IN=$(FLOW_BUILD)/eco_swap/$(DESIGN).odb takes the layout without the clock
+# mends, FINISH_IN=$(FLOW_BUILD)/eco/$(DESIGN).odb the ECO without the swap, and
 # FINISH_IN=$(FLOW_BUILD)/route/$(DESIGN).odb the route itself.
-FINISH_IN ?= $(FLOW_BUILD)/port_buffer/$(DESIGN).odb
+FINISH_IN ?= $(FLOW_BUILD)/clock_mend/$(DESIGN).odb
 FINAL := $(FLOW_BUILD)/final
 VIEWS := $(FLOW_BUILD)/views
 FINAL_DB := $(FINAL)/$(DESIGN).odb

@@ -241,30 +241,31 @@ $(ECO_SWAP_DB): $(FLOW_BUILD)/eco_swap/inputs.sha
 	$(FLOW_ENV) $(OPENROAD) -log $(@D)/eco_swap.log flow/eco_swap.tcl
 	@cat $(@D)/summary.txt
 
-# CLOCK PORT BUFFERS ON THE ROUTED DATABASE
-# A buffer beside each clock port whose tree root stands more than 40 um of wire away (flow/port_buffer.tcl),
-# routed on the swapped database. A router stop on DRT-1231 writes the edited database again and exits with
-# code 3; the next session routes from there.
-PORT_DB := $(FLOW_BUILD)/port_buffer/$(DESIGN).odb
-PORT_INPUTS := $(ECO_SWAP_DB) flow/port_buffer.tcl flow/clock_nets.tcl flow/eco_figures.tcl flow/hold_scenes.tcl \
+# CLOCK MENDS ON THE ROUTED DATABASE
+# A buffer beside each clock port whose tree root stands more than 40 um of wire away, and each leaf buffer
+# more than 40 um from its farthest sink moved to the middle of its sinks (flow/clock_mend.tcl), routed on the
+# swapped database. A router stop on DRT-1231 writes the edited database again and exits with code 3; the next
+# session routes from there.
+CLOCK_MEND_DB := $(FLOW_BUILD)/clock_mend/$(DESIGN).odb
+CLOCK_MEND_INPUTS := $(ECO_SWAP_DB) flow/clock_mend.tcl flow/clock_nets.tcl flow/eco_figures.tcl flow/hold_scenes.tcl \
   $(LATE_COMMON) constraints/$(DESIGN)_func.sdc $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
-.PHONY: port-buffer
-port-buffer: $(PORT_DB)
+.PHONY: clock-mend
+clock-mend: $(CLOCK_MEND_DB)
 
-$(FLOW_BUILD)/port_buffer/inputs.sha: $(ECO_SWAP_DB) FORCE
-	$(call stamp,$(PORT_INPUTS),port_buffer)
+$(FLOW_BUILD)/clock_mend/inputs.sha: $(ECO_SWAP_DB) FORCE
+	$(call stamp,$(CLOCK_MEND_INPUTS),clock_mend)
 
-$(PORT_DB): $(FLOW_BUILD)/port_buffer/inputs.sha
+$(CLOCK_MEND_DB): $(FLOW_BUILD)/clock_mend/inputs.sha
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/edited.odb $(@D)/restarts.txt $(@D)/after.spef
 	@for attempt in 1 2 3; do \
-	  rc=0; $(FLOW_ENV) PORT_ROUTE_ATTEMPT=$$attempt \
-	    $(OPENROAD) -log $(@D)/port_buffer_$$attempt.log flow/port_buffer.tcl || rc=$$?; \
+	  rc=0; $(FLOW_ENV) CLOCK_MEND_ATTEMPT=$$attempt \
+	    $(OPENROAD) -log $(@D)/clock_mend_$$attempt.log flow/clock_mend.tcl || rc=$$?; \
 	  if [ $$rc -eq 0 ]; then break; fi; \
-	  if [ $$rc -ne 3 ]; then echo "port buffer: session $$attempt failed ($$rc)"; exit 1; fi; \
+	  if [ $$rc -ne 3 ]; then echo "clock mend: session $$attempt failed ($$rc)"; exit 1; fi; \
 	done; \
-	test -f $@ || { echo "port buffer: no routed database after three router sessions"; exit 1; }
+	test -f $@ || { echo "clock mend: no routed database after three router sessions"; exit 1; }
 	@if [ -f $(@D)/restarts.txt ]; then cat $(@D)/restarts.txt; fi
 	@cat $(@D)/summary.txt
 
@@ -296,6 +297,6 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/scan $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn \
 	  $(FLOW_BUILD)/global_place $(FLOW_BUILD)/stitch $(FLOW_BUILD)/place $(FLOW_BUILD)/fault \
 	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/global_route $(FLOW_BUILD)/route \
-	  $(FLOW_BUILD)/eco $(FLOW_BUILD)/eco_swap $(FLOW_BUILD)/port_buffer
+	  $(FLOW_BUILD)/eco $(FLOW_BUILD)/eco_swap $(FLOW_BUILD)/clock_mend
 
 FORCE:

@@ -1,21 +1,24 @@
-# CLOCK PORT BUFFERS ON THE ROUTED DATABASE
-# A clock port whose only load, the root of its tree, stands more than 40 um of wire from the port gets a buffer
-# beside the port, of the root's own cell, which then drives the root over that distance. The port's wire was
-# otherwise driven by the port's driving cell alone: clk_ring's root stood at the middle of the ring's registers,
-# 144 um from its port, and its input slew was 101.6 ps at SS against a limit of 100 (run S10). Nothing below the
-# root changes, so the tree's skew stays as it is; the port budgets follow the registers' mean arrival.
+# CLOCK MENDS ON THE ROUTED DATABASE
+# Two faults of clk_ring's tree, which the tree builder made, show only on the routed layout (runs S10 and S11):
+# - the root stood at the middle of the ring's flops, 144 um of wire from the port, so its input slew was 101.6 ps
+#   at SS against 100. A clock port whose only load stands more than 40 um away gets a buffer of that load's cell
+#   beside the port;
+# - one leaf buffer stood 90 um from its three flops, whose clock pins switched with 60.6 ps at TT against 60. A
+#   leaf buffer whose farthest sink is more than 40 um away moves to the middle of its sinks.
+# Both keep the number of cells between the port and every flop but the first, so the ring's skew barely moves,
+# and the port budgets follow the registers' mean arrival.
 #
-# The stage reads the threshold-voltage swap (flow/eco_swap.tcl). Only the new buffer moves; the port's net and the
-# new net lose their wires and get guides from the incremental global route, and the detailed router routes them
+# The stage reads the threshold-voltage swap (flow/eco_swap.tcl). Only the new and moved cells are placed; their
+# nets lose their wires and get guides from the incremental global route, and the detailed router routes them
 # on the otherwise routed layout. The router can stop with DRT-1231 (a pin without an access point) on a net that
-# the stage did not touch (as in the ECO, flow/eco_route.tcl): every pin that it names loses the wires of its
-# net and of every other net on its cell, the edited database is written again, and the session exits with code
-# 3, so that flow.mk starts a fresh one on the edited database (PORT_ROUTE_ATTEMPT above 1).
+# the stage did not touch: every pin that it names loses the wires of its net and of every other net on its
+# cell, the edited database is written again, and the session exits with code 3, so that flow.mk starts a fresh
+# one on the edited database (CLOCK_MEND_ATTEMPT above 1).
 source flow/load_corners.tcl
 set_thread_count 12
-set out $build/port_buffer
+set out $build/clock_mend
 file mkdir $out
-set attempt $::env(PORT_ROUTE_ATTEMPT)
+set attempt $::env(CLOCK_MEND_ATTEMPT)
 source flow/clock_nets.tcl
 source flow/hold_scenes.tcl
 source flow/eco_figures.tcl
@@ -32,7 +35,7 @@ proc port_centre {bterm} {
       return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  error "port buffer: port [$bterm getName] has no pin shape"
+  error "clock mend: port [$bterm getName] has no pin shape"
 }
 
 if {$attempt == 1} {
@@ -59,7 +62,7 @@ if {$attempt == 1} {
     set net [$bterm getNet]
     set loads [$net getITerms]
     if {[llength $loads] != 1} {
-      error "port buffer: $port drives [llength $loads] pins; the tree builder gives a clock port one root"
+      error "clock mend: $port drives [llength $loads] pins; the tree builder gives a clock port one root"
     }
     set root_pin [lindex $loads 0]
     set root [$root_pin getInst]
@@ -94,17 +97,64 @@ if {$attempt == 1} {
   }
   lappend summary "port_buffers [llength $added]"
 
-  if {[llength $added] > 0} {
+  # LEAF BUFFERS FAR FROM THEIR SINKS
+  set moved {}
+  foreach net [clock_nets] {
+    lassign [clock_net_loads $net] tree sinks
+    if {[llength $tree] > 0 || [llength $sinks] == 0} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [is_gate_master [[$driver getInst] getMaster]]} continue
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set farthest 0
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+      incr sx $x
+      incr sy $y
+    }
+    if {$farthest <= $limit} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set x [expr {$sx / [llength $sinks] - [$master getWidth] / 2}]
+    set y [expr {$sy / [llength $sinks] - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    lappend summary [format "leaf_%s_farthest_sink_um %.1f" [$inst getName] [expr {double($farthest) / $dbu}]]
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+        dict set touched [$other getName] $other
+      }
+    }
+  }
+  lappend summary "leaf_buffers_moved [llength $moved]"
+
+  set changed [concat $added $moved]
+  if {[llength $changed] > 0} {
+    set locked {}
     foreach inst $placed {
-      $inst setPlacementStatus LOCKED
+      if {$inst ni $moved} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
     detailed_placement
-    foreach inst $placed {
+    foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    foreach inst $added {
+    foreach inst $changed {
       lassign [$inst getLocation] x y
-      puts [format "port buffer: %s at (%.3f, %.3f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      puts [format "clock mend: %s at (%.3f, %.3f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       lappend summary [format "%s_at_um %.3f %.3f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     foreach net [dict values $touched] {
@@ -134,8 +184,8 @@ foreach net [$block getNets] {
   if {![signal_net $net] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
   incr unrouted
 }
-puts "port buffer: attempt $attempt, $unrouted nets without wires before the detailed router"
-lappend summary "port_route_attempt $attempt" "port_nets_unrouted $unrouted"
+puts "clock mend: attempt $attempt, $unrouted nets without wires before the detailed router"
+lappend summary "clock_mend_attempt $attempt" "clock_mend_nets_unrouted $unrouted"
 if {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
@@ -146,7 +196,7 @@ if {$unrouted > 0} {
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_output]
     if {[llength $pins] == 0} {
-      error "port buffer: the router stopped on DRT-1231 but no pin name was read from its output: $message"
+      error "clock mend: the router stopped on DRT-1231 but no pin name was read from its output: $message"
     }
     set nets {}
     set names {}
@@ -158,7 +208,7 @@ if {$unrouted > 0} {
         set inst [$block findInst [string map {\\ {}} $inst_name]]
       }
       if {$inst eq "NULL"} {
-        error "port buffer: DRT-1231 names pin '$pin_name', whose cell is not in the database"
+        error "clock mend: DRT-1231 names pin '$pin_name', whose cell is not in the database"
       }
       lappend names $pin_name
       foreach iterm [$inst getITerms] {
@@ -196,7 +246,7 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $spef
 if {![file exists $spef]} {
-  error "port buffer: no parasitics written"
+  error "clock mend: no parasitics written"
 }
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
@@ -218,6 +268,21 @@ foreach port {clk_core clk_ring} {
     lappend summary [format "slew_ps %s %.1f" [get_full_name $pin] [get_property $pin slew_max]]
   }
 }
+# Worst slew over the register and macro clock pins.
+set worst 0
+set worst_pin ""
+foreach net [clock_nets] {
+  lassign [clock_net_loads $net] tree sinks
+  foreach iterm $sinks {
+    set pin [sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+lappend summary [format "clock_pin_slew_worst_ps %s %.1f" $worst_pin $worst]
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
 set summary [concat $summary [eco_figures after]]
 report_clock_latency -digits 1 > $out/latency.txt
