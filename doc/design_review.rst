@@ -22,7 +22,7 @@ R5 is closed by the four-state simulation of the final netlist of run R5.
 S4 is closed by the hold of sign-off run S7. R6 is still open, for the
 reason in its row. R5's four-state simulation now also runs on the RTL text.
 
-Rows T8 and T9 come from sign-off run S9, and T10 from S10. Rows T1 to T7 come from a review of the clock tree built by script
+Rows T8 and T9 come from sign-off run S9, T10 from S10 and T11 from S11. Rows T1 to T7 come from a review of the clock tree built by script
 (specification, section Clocking), worked through the C19 tree of *Clock tree
 trials C11 to C19 and C21* on placement parasitics with clock wire at M5, as the skew
 check's estimate then read them (late arrivals at every pin: core skew
@@ -469,8 +469,23 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        ``clk_ring`` port, and no stage repairs the wire of a port. Its input
        switches with 101.6 ps at SS in S10 (105.0 ps in E12's reading).
      - low
-     - Proposed: a buffer beside the ``clk_ring`` port, or the root moved
-       toward it, and the two nets routed again. The ring's flops all hang
-       below the root, so their skew does not change.
-     - sign-off electrical check at SS
-     - open
+     - Fixed in the clock mend stage (flow/clock_mend.tcl): a clock port
+       whose root lies over 40 um of wire away gets a buffer of the root's
+       cell beside the port, and the two nets are routed again. In runs B1
+       and B2 ``clkbuf_port_clk_ring`` drives the root, whose input switches
+       with 53.6 ps. The ring's flops all hang below the root, so their
+       skew is unchanged.
+     - sign-off electrical check at SS: no pin over in S11 and S12
+     - closed
+   * - T11
+     - One leaf buffer of ``clk_ring``'s tree, ``clkbuf_4_13__f_clk_ring``,
+       stands at (92.9, 88.0) um, 90 um of wire from the farthest of its
+       three flops. The clock pin of ``u_ring.u_acknowledge_sync`` switches
+       with 60.57 ps at TT in S11, against 60. No other clock leaf net
+       reaches further than 35.3 um.
+     - low
+     - Fixed in the clock mend stage: a leaf buffer whose farthest sink lies
+       over 40 um away moves to the middle of its sinks, and its two nets
+       are routed again (run B2).
+     - sign-off clocks check at TT: 46.8 ps at most in S12
+     - closed

@@ -9,13 +9,13 @@ ring, clocks, resets and scan at the south edge. These notes give what the
 neighbours and the chip must provide, and what the hand-off views hold. The
 records and the handshake are in *putian-qe interface*.
 
-Figures name the run that made them (see *Runs*). Most come from the chain
-of sign-off run S7 (route R7, ECO E10, threshold-voltage swap W2), the last
-one signed off. The timing model's table gives the views of W4 (route R9,
-ECO E12), the layout of sign-off run S9; the views of W5 (ECO E13, the
-layout of sign-off run S10) were not built again for this note. The scan
-chains and the scan timing come from W5 and S10. The figures marked "views"
-were measured on views by ``make views-timing``.
+Figures name the run that made them (see *Runs*). The clock latencies, the
+timing model's table, the drop and the power come from the layout of run B2
+(route R9, ECO E13, threshold-voltage swap W5, clock mends) and its sign-off
+run S12, the last one signed off, or from B2's views. Figures that name S7
+come from the earlier layout of route R7, signed off in S7, and were not
+measured again. The figures marked "views" were measured on views by
+``make views-timing``.
 Every timing figure rests on the typical-only SRAM models with the overlay's
 macro derates, so it is an estimate.
 
@@ -325,37 +325,37 @@ from the clock edge at the port in both. The top reads the late model for
 setup and the early one for hold (``read_liberty -max`` and ``-min``), after
 checking that the two hold the same pins and arcs. The table gives the
 largest difference in port slack, model less flat, so a positive figure is an
-optimistic model. The first columns were measured on the views of W4 (the
-layout of sign-off run S9) with the early models, the last on the views of S7,
-which had the late model only (views).
+optimistic model. The first columns were measured on the views of B2 (the
+layout of sign-off run S12) with the early models, the last on the views of
+S7, which had the late model only (views).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - check
-     - SS (W4)
-     - FF (W4)
+     - SS (B2)
+     - FF (B2)
      - S7, late model only
    * - input setup
-     - +11.0 ps (``ring_in_data[53]``)
-     - +6.6 ps (``ring_in_data[53]``)
+     - +8.7 ps (``cpl_data[3]``)
+     - +2.6 ps (``ring_in_data[53]``)
      - +8.6 ps SS, +5.6 ps FF
    * - input hold
-     - -3.5 ps (``ring_in_data[53]``)
-     - -3.8 ps (``ring_in_data[51]``)
+     - +2.7 ps (``wr_tag[7]``)
+     - +1.1 ps (``wr_tag[7]``)
      - +3.6 ps SS, -3.4 ps FF
    * - output setup (clock to output, late)
-     - +19.4 ps (``scan_out[3]``)
-     - +16.7 ps (``scan_out[3]``)
+     - +8.1 ps (``scan_out[1]``)
+     - +5.3 ps (``scan_out[1]``)
      - +8.0 ps SS, +3.3 ps FF
    * - output hold (clock to output, early)
-     - -0.2 ps at most (``ring_out_data[32]``), -15.2 ps at ``scan_out[3]``
-     - +2.7 ps at most (``scan_out[15]``), -14.1 ps at ``scan_out[3]``
+     - -3.2 ps at most (``ring_out_data[32]``), -5.4 ps at ``scan_out[1]``
+     - -1.3 ps at most (``scan_out[15]``), -4.0 ps at ``scan_out[1]``
      - +147.2 ps SS, +78.9 ps FF (``scan_out[0]``)
 
-The largest output setup difference is at ``scan_out[3]``, the port with the
-largest slew (213 ps at SS in S9).
+The largest output differences are at ``scan_out[1]``, whose net runs about
+200 um through four repeaters to its port.
 
 The setup and hold checks of the inputs are scalars found with an ideal input
 edge, and the small differences are the driver's slope. With the late model
@@ -408,10 +408,9 @@ from shift to capture and back is timed at 100 MHz. The shift constraints time
 the scan and the functional data inputs of the scan flops.
 
 The clock latency from each clock pin to the block's registers is this, with
-the ``BUFx4_ASAP7_75t_R`` of the constraints driving the clock pin (views,
-flat netlist). The mean is the reference of every port budget, and it equals
-S7's (364.0 ps at SS, 274.9 ps at TT and 228.4 ps at FF for ``clk_core``,
-139.1, 104.9 and 88.1 ps for ``clk_ring``).
+the ``BUFx4_ASAP7_75t_R`` of the constraints driving the clock pin (views of
+run B2, flat netlist, ``make views-timing``). The mean is the reference of
+every port budget.
 
 .. list-table::
    :header-rows: 1
@@ -424,36 +423,37 @@ S7's (364.0 ps at SS, 274.9 ps at TT and 228.4 ps at FF for ``clk_core``,
      - latest register
    * - ``clk_core``
      - SS
-     - 364.0 ps
-     - 289.9 ps
-     - 438.4 ps
+     - 270.2 ps
+     - 233.9 ps
+     - 310.3 ps
    * - ``clk_core``
      - FF
-     - 228.4 ps
-     - 178.5 ps
-     - 288.1 ps
+     - 180.0 ps
+     - 150.1 ps
+     - 210.8 ps
    * - ``clk_ring``
      - SS
-     - 139.1 ps
-     - 122.2 ps
-     - 161.2 ps
+     - 150.5 ps
+     - 127.6 ps
+     - 173.9 ps
    * - ``clk_ring``
      - FF
-     - 88.1 ps
-     - 76.5 ps
-     - 103.6 ps
+     - 104.8 ps
+     - 87.8 ps
+     - 121.9 ps
 
 The timing models give the range without a driver on the clock pin, as
-``min_clock_tree_path`` and ``max_clock_tree_path``: 274.3 to 420.4 ps at SS,
-211.7 to 323.8 ps at TT and 172.0 to 280.8 ps at FF for ``clk_core``, and
-91.6 to 126.6, 75.9 to 102.3 and 65.7 to 91.5 ps for ``clk_ring``. The
-driver adds about 16 ps on ``clk_core`` and 31 ps on ``clk_ring`` at SS. The
-latest ``clk_core`` registers are the reset synchronizer's, which no port
-reaches. The port registers lie within 43.5 ps of the mean (S7, port skew).
+``min_clock_tree_path`` and ``max_clock_tree_path``: 225.6 to 316.3 ps at SS,
+178.3 to 247.7 ps at TT and 146.2 to 217.2 ps at FF for ``clk_core``, and
+119.8 to 176.1, 97.8 to 141.2 and 84.1 to 125.6 ps for ``clk_ring``. The
+driver adds about 8 to 11 ps on either clock at SS. ``clk_ring`` enters
+through a buffer beside its pin (``clkbuf_port_clk_ring``), which drives the
+ring's tree 144 um away. The port registers lie within 16.5 ps of the mean
+(S12, port skew).
 
 The top balances its own tree so that the neighbours' registers on each
 ``clk_core`` interface are clocked at the block's mean arrival, that is
-364.0 ps after the edge at the block's ``clk_core`` pin at SS and 228.4 ps at
+270.2 ps after the edge at the block's ``clk_core`` pin at SS and 180.0 ps at
 FF. The top's tree follows the corner as the block's does only if it is built
 from the same kind of cells, so the balance is checked at both corners. The
 ring ports have 4 ns of budget, so ``clk_ring`` needs no balancing beyond the
@@ -563,8 +563,8 @@ x 3.29 to 187.01 um, and M8 carries nothing else. The
 chip grid joins the block by M9 straps laid on the block's pins, so each
 instance is placed on the chip's 21.6 um M9 grid with its straps aligned.
 
-The static IR drop inside the block, from its M9 pins, is this (S7, at TT with
-the workload's activity and the macro power of the specification):
+The static IR drop inside the block, from its M9 pins, is this (S12, at TT
+with the workload's activity and the macro power of the specification):
 
 .. list-table::
    :header-rows: 1
@@ -575,18 +575,18 @@ the workload's activity and the macro power of the specification):
      - block's limit
      - left for the chip grid in a 3% chip budget
    * - VDD
-     - 1.77% (12.4 mV)
+     - 1.72% (12.0 mV)
      - 3%
-     - 1.23% (8.6 mV)
+     - 1.28% (9.0 mV)
    * - VSS
-     - 2.04% (14.3 mV)
+     - 2.01% (14.1 mV)
      - 3%
-     - 0.96% (6.7 mV)
+     - 0.99% (6.9 mV)
 
 The chip grid's drop down to the block's pins adds to the block's own. If the
 chip holds 3% from its bumps to the cells, the grid above each instance may
-drop no more than the last column. The block's power at TT is 84.2 mW, of
-which the macros take 50.7 mW (S7).
+drop no more than the last column. The block's power at TT on the workload is
+81.4 mW (S12).
 
 Scan
 ====
@@ -595,8 +595,8 @@ The block has 16 scan chains, stitched by location, each on one clock and
 without lockup latches. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. Every scan flop is an ``SDFHx1`` with only an inverted
 output, so a chain with an odd number of flops delivers its data inverted
-(chain lengths from the final netlist of W5, shifted by ``make scan-shift``
-beside S10).
+(chain lengths from the final netlist of B2, shifted by ``make scan-shift``
+beside S12).
 
 .. list-table::
    :header-rows: 1
@@ -622,12 +622,12 @@ beside S10).
 The chains hold 27,833 flops. The reset synchronizers are not scanned. A load
 takes 1,847 shift cycles, 18.5 us at 100 MHz. In mode ``shift`` both clocks
 run at 100 MHz, and the scan ports and ``scan_en`` have 40% of the 10 ns
-period outside the block (4 ns), counted from the mean clock arrival. In S10,
-shift setup passes with +4,694.8 ps at SS, hold with +25.3 ps at SS and
+period outside the block (4 ns), counted from the mean clock arrival. In S12,
+shift setup passes with +4,693.9 ps at SS, hold with +25.3 ps at SS and
 +5.4 ps at FF. ``scan_en`` drives the SE pins of the 27,833 scan flops and the
 test enables of 1,551 clock gates through a tree of 1,578 buffers; its latest
 pin is 664 ps after the port at SS and its earliest 245 ps at FF (ECO E13's
-extraction), which leaves +4,981.5 ps of setup at SS. The scan outputs switch
+extraction), which leaves +4,981.1 ps of setup at SS (S12). The scan outputs switch
 within the 100 ps limit.
 
 Keep-outs and routing over the block
@@ -657,7 +657,7 @@ What the views leave out
   outside load. The reset inputs carry their release check only, not the
   block's bound of one period.
 * The models carry no power and no internal paths. The block's own timing is
-  signed off flat (S7).
+  signed off flat (S12).
 * The SRAM macros have a typical view only, which every corner uses under the
   overlay's macro derates, so every figure of the models is an estimate.
 * The three parasitics files are one extraction, since the kit has one set of

@@ -28,7 +28,8 @@ is in *CI time*. The flow on the RTL with the counter-15 and doorbell
 changes and the shift constraints that time ``scan_en``, from placement to
 sign-off, is in *Runs P7, C23, G12, R9, E12, W4 and S9*, and the ECO on R9 that
 builds the ``scan_en`` tree, with its swap and sign-off run, in *Runs E13, W5
-and S10*.
+and S10*. The clock mends on W5 and the sign-off runs on them are in *Runs
+B1, S11, B2 and S12*.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +541,28 @@ and S10*.
      - 142,649
      - 193.4 x 290.0
      - *Runs E13, W5 and S10*
+   * - B1
+     - ``08659df`` (``d7b4a08``)
+     - clock port buffer on W5: ``clkbuf_port_clk_ring`` beside the ``clk_ring`` port, two nets routed clean in one router session (29.8 min); finish, GDS
+     - +6.8 (its own extraction); S11: +6.8
+     - 0
+     - +5.4
+     - 0 (layers)
+     - 0 router markers
+     - 142,650
+     - 193.4 x 290.0
+     - *Runs B1, S11, B2 and S12*
+   * - B2
+     - ``12fd0e2`` (``d7b4a08``)
+     - clock mends on W5: the port buffer of B1 and ``clkbuf_4_13__f_clk_ring`` moved to its flops, four nets routed clean in one router session (29.1 min); finish, GDS
+     - +6.8 (its own extraction); S12: +6.8
+     - 0
+     - +5.4
+     - 0 (layers)
+     - 0 router markers
+     - 142,650
+     - 193.4 x 290.0
+     - *Runs B1, S11, B2 and S12*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.
