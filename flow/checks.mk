@@ -15,10 +15,11 @@ SLVT_LIMIT_PCT := 32
 # instead, for the tree stage, and is never judged.
 SKEW_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 SKEW_ESTIMATE ?= 0
+CLOCK_SLEW_LIMIT_PS := 60
 
-.PHONY: checks clock-layers skew-check slvt-check checks-fault
+.PHONY: checks clock-layers skew-check clock-slew slvt-check checks-fault
 
-checks: clock-layers skew-check slvt-check
+checks: clock-layers skew-check clock-slew slvt-check
 
 # Each command takes the database and the report folder.
 clock_layers_run = mkdir -p $(2) && CHECK_DB=$(1) CHECK_OUT=$(2) \
@@ -29,6 +30,12 @@ skew_run = mkdir -p $(2) && status=0 && for corner in slow fast; do \
   SKEW_CORNER=$$corner SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_SPEF=$$spef SKEW_ESTIMATE=$(SKEW_ESTIMATE) \
   $(CHECK_OPENROAD) -log $(2)/skew_$$corner.log scripts/check_skew.tcl || status=1; done; \
   cat $(2)/skew_slow.txt $(2)/skew_fast.txt 2> /dev/null; exit $$status
+clock_slew_run = mkdir -p $(2) && status=0 && for mode in func shift; do for corner in slow fast; do \
+  spef=$(SKEW_SPEF_DIR)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+  FLOW_LIBS=$(FLOW_BUILD)/lib FLOW_OVERLAY=$(FLOW_BUILD)/overlay/putian_qe_overlay.tcl CHECK_DB=$(1) CHECK_OUT=$(2) \
+  CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_SLEW_SPEF=$$spef \
+  $(CHECK_OPENROAD) -log $(2)/clock_slew_$${mode}_$$corner.log scripts/check_clock_slew.tcl || status=1; done; done; \
+  cat $(2)/clock_slew_*.txt 2> /dev/null; exit $$status
 slvt_run = mkdir -p $(2) && $(CHECK_OPENROAD) -python scripts/check_slvt.py --db $(1) --limit-pct $(SLVT_LIMIT_PCT) \
   --out $(2)
 
@@ -46,6 +53,13 @@ clock-layers:
 skew-check:
 	$(need_db)
 	$(call skew_run,$(CHECK_DB),$(CHECKS_BUILD))
+
+# CLOCK NET SLEW AT BOTH CORNERS
+# Every pin of every clock net, the nets from the clock ports included, in both modes. The sign-off command
+# holds register clock pins to this limit at the typical corner only, and other clock net pins to the data limit.
+clock-slew:
+	$(need_db)
+	$(call clock_slew_run,$(CHECK_DB),$(CHECKS_BUILD))
 
 # SLVT SHARE
 slvt-check:

@@ -1,12 +1,12 @@
 # CLOCK MENDS ON THE ROUTED DATABASE
-# Two faults of clk_ring's tree, which the tree builder made, show only on the routed layout (runs S10 and S11):
-# - the root stood at the middle of the ring's flops, 144 um of wire from the port, so its input slew was 101.6 ps
-#   at SS against 100. A clock port whose only load stands more than 40 um away gets a buffer of that load's cell
-#   beside the port;
-# - one leaf buffer stood 90 um from its three flops, whose clock pins switched with 60.6 ps at TT against 60. A
-#   leaf buffer whose farthest sink is more than 40 um away moves to the middle of its sinks.
-# Both keep the number of cells between the port and every flop but the first, so the ring's skew barely moves,
-# and the port budgets follow the registers' mean arrival.
+# Clock nets must switch within 60 ps at SS and FF, and some nets of the built trees only show their slew on
+# routed wires:
+# - a clock port whose only load stands more than 40 um away gets a buffer of that load's cell beside the port;
+# - a leaf buffer whose farthest sink is more than 40 um away moves to the middle of its sinks;
+# - a trunk net whose slowest load switches in more than 54 ps at either corner, on the extracted wires, gets a
+#   repeater of its driver's cell halfway between the driver and the centre of its loads. Such nets are long
+#   wires on M6 and M7, where the wire's own resistance sets the slew and a larger driver gains little.
+# The port budgets follow the registers' mean arrival, so they absorb the latency that a port buffer adds.
 #
 # The stage reads the threshold-voltage swap (flow/eco_swap.tcl). Only the new and moved cells are placed; their
 # nets lose their wires and get guides from the incremental global route, and the detailed router routes them
@@ -43,10 +43,33 @@ if {$attempt == 1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {40 * $dbu}]
+  set trunk_slew_target 54.0
   # The same layers as the global-route stage: trunk nets on M6 and M7.
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   check_placement
+
+  # SLEW OF THE TRUNK NETS
+  # Read on the swapped database's wires, extracted in a session of their own (flow/clock_mend_extract.tcl).
+  set ::clock_tree_built 1
+  read_sdc constraints/${design}_func.sdc
+  foreach scene {slow fast} {
+    read_spef -corner $scene $out/before.spef
+  }
+  set slow_trunks {}
+  foreach net [clock_nets] {
+    lassign [clock_net_loads $net] tree sinks
+    if {[llength $tree] == 0 || [llength $sinks] > 0 || [$net getBTermCount] > 0} continue
+    set worst 0.0
+    foreach iterm $tree {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst > $trunk_slew_target} {
+      lappend slow_trunks $net
+      lappend summary [format "trunk_%s_slew_ps %.1f" [$net getName] $worst]
+    }
+  }
+
   global_route -start_incremental
 
   set placed {}
@@ -138,6 +161,46 @@ if {$attempt == 1} {
     }
   }
   lappend summary "leaf_buffers_moved [llength $moved]"
+
+  # REPEATERS ON SLOW TRUNK NETS
+  # A buffer of the driver's cell halfway between the driver and the centre of the loads takes over every load.
+  set repeaters {}
+  foreach net $slow_trunks {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [is_gate_master [$driver getMaster]]} continue
+    lassign [net_driver_location $net] dx dy
+    set loads [lindex [clock_net_loads $net] 0]
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set master [$driver getMaster]
+    set x [expr {($dx + $sx / [llength $loads]) / 2 - [$master getWidth] / 2}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2 - [$master getHeight] / 2}]
+    set inst [odb::dbInst_create $block $master [$driver getName]_repeater]
+    set new_net [odb::dbNet_create $block [$net getName]_repeated]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$new_net getName]
+    lappend repeaters $inst
+    dict set touched [$net getName] $net
+    dict set touched [$new_net getName] $new_net
+  }
+  lappend summary "trunk_repeaters [llength $repeaters]"
+  set added [concat $added $repeaters]
 
   set changed [concat $added $moved]
   if {[llength $changed] > 0} {
@@ -283,6 +346,20 @@ foreach net [clock_nets] {
   }
 }
 lappend summary [format "clock_pin_slew_worst_ps %s %.1f" $worst_pin $worst]
+# Worst slew over the loads of the trunk nets.
+set worst 0
+set worst_pin ""
+foreach net [clock_nets] {
+  foreach iterm [lindex [clock_net_loads $net] 0] {
+    set pin [sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+lappend summary [format "trunk_slew_worst_ps %s %.1f" $worst_pin $worst]
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
 set summary [concat $summary [eco_figures after]]
 report_clock_latency -digits 1 > $out/latency.txt
