@@ -68,7 +68,8 @@ slvt-check:
 
 # PLANTED FAULTS
 # Each check runs on a copy of CHECK_DB with faults of its own and must fail on every one of them. The clock-layer
-# faults need a routed database and the skew fault a clock tree.
+# faults need a routed database, the skew fault a clock tree, and the skew and clock slew faults sign-off's
+# parasitics.
 CHECK_FAULTS := $(CHECKS_BUILD)/fault
 
 # Arguments: case name, run command, failures expected.
@@ -89,5 +90,8 @@ checks-fault:
 	$(call plant_and_check,skew,skew_run,spread_slow spread_fast)
 	@for corner in slow fast; do grep '^Latest:' $(CHECK_FAULTS)/skew/skew_$$corner.txt | grep -q -F -f $(CHECK_FAULTS)/skew_pins.txt || { \
 	  echo "checks-fault: the latest $$corner clock pin is not on the weakened leaf"; exit 1; }; done
+	$(call plant_and_check,clock_slew,clock_slew_run,$(foreach clock,clk_core clk_ring,$(foreach scene,func_slow func_fast shift_slow shift_fast,$(clock)_$(scene))))
+	@grep '^FAIL clk_' $(CHECK_FAULTS)/clock_slew.out | grep -v -F -f $(CHECK_FAULTS)/clock_slew_pins.txt | grep . && { \
+	  echo "checks-fault: a clock's worst slew is not on its weakened leaf"; exit 1; } || true
 	$(call plant_and_check,slvt,slvt_run,slvt_share)
 	@echo "checks-fault: every check failed as expected"
