@@ -63,12 +63,12 @@ include tests/mutants/mutants.mk
 include tests/doorbell_rate/doorbell_rate.mk
 
 # OWN CHECKS
-# What the sign-off command does not judge: floorplan and scan order, clock wire by layer, core skew, SLVT
-# share, the scan shift simulation, the four-state simulation, the hand-off views read back, the timing models
-# against flat timing, the proof of the fetch table's surviving mutant and the doorbell rate after the fetch
-# table has filled, each with its planted faults where it has them. The skew check reads the parasitics that
-# the sign-off command extracted, so it follows a sign-off run.
-OWN_CHECKS := floorplan-check floorplan-check-fault clock-layers skew-check slvt-check checks-fault \
+# What the sign-off command does not judge: floorplan and scan order, clock wire by layer, core skew, clock net
+# slew at SS and FF, SLVT share, the scan shift simulation, the four-state simulation, the hand-off views read
+# back, the timing models against flat timing, the proof of the fetch table's surviving mutant and the doorbell
+# rate after the fetch table has filled, each with its planted faults where it has them. The skew and clock
+# slew checks read the parasitics that the sign-off command extracted, so they follow a sign-off run.
+OWN_CHECKS := floorplan-check floorplan-check-fault clock-layers skew-check clock-slew slvt-check checks-fault \
   scan-shift scan-shift-fault fourstate fourstate-netlist fourstate-netlist-fault views-check views-check-fault \
   views-timing views-timing-fault mutant-proof mutant-proof-fault doorbell-rate
 

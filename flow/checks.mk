@@ -1,5 +1,6 @@
 # PROJECT CHECKS
-# Clock wire by layer, core clock skew and SLVT share, each on the final database unless CHECK_DB names another.
+# Clock wire by layer, core clock skew, clock net slew and SLVT share, each on the final database unless CHECK_DB
+# names another.
 DESIGN ?= putian_qe
 FLOW_BUILD ?= $(BUILD)/flow
 FINAL_DB ?= $(FLOW_BUILD)/final/$(DESIGN).odb
@@ -10,9 +11,9 @@ CHECK_OPENROAD := openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 SKEW_LIMIT_PS := 80
 SLVT_LIMIT_PCT := 32
 
-# The skew check reads the parasitics that sign-off extracted from the routed layout, one SPEF a corner, so
-# make signoff runs the sign-off command ahead of the own checks. SKEW_ESTIMATE=1 reads placement parasitics
-# instead, for the tree stage, and is never judged.
+# The skew and clock slew checks read the parasitics that sign-off extracted from the routed layout, one SPEF a
+# corner, so make signoff runs the sign-off command ahead of the own checks. SKEW_ESTIMATE=1 reads placement
+# parasitics instead, for the tree stage, and is never judged.
 SKEW_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 SKEW_ESTIMATE ?= 0
 CLOCK_SLEW_LIMIT_PS := 60
