@@ -3,10 +3,10 @@
 # routed wires:
 # - a clock port whose only load stands more than 40 um away gets a buffer of that load's cell beside the port;
 # - a leaf buffer whose farthest sink is more than 40 um away moves to the middle of its sinks;
-# - a trunk net whose slowest load switches in more than 54 ps at either corner, on the extracted wires, gets a
-#   repeater of its driver's cell halfway between the driver and the centre of its loads. Such nets are long
-#   wires on M6 and M7, where the wire's own resistance sets the slew and a larger driver gains little.
-# The port budgets follow the registers' mean arrival, so they absorb the latency that a port buffer adds.
+# - a trunk net whose farthest load stands more than 80 um from its driver gets a repeater of the driver's cell
+#   halfway between the driver and the centre of its loads. On M6 and M7 the wire's own resistance then sets the
+#   slew, so a larger driver gains little, and a detour of the router adds to it with the square of the length.
+# The port budgets follow the registers' mean arrival, so they absorb the latency that these cells add.
 #
 # The stage reads the threshold-voltage swap (flow/eco_swap.tcl). Only the new and moved cells are placed; their
 # nets lose their wires and get guides from the incremental global route, and the detailed router routes them
@@ -43,32 +43,11 @@ if {$attempt == 1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {40 * $dbu}]
-  set trunk_slew_target 54.0
+  set repeat_limit [expr {80 * $dbu}]
   # The same layers as the global-route stage: trunk nets on M6 and M7.
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   check_placement
-
-  # SLEW OF THE TRUNK NETS
-  # Read on the swapped database's wires, extracted in a session of their own (flow/clock_mend_extract.tcl).
-  set ::clock_tree_built 1
-  read_sdc constraints/${design}_func.sdc
-  foreach scene {slow fast} {
-    read_spef -corner $scene $out/before.spef
-  }
-  set slow_trunks {}
-  foreach net [clock_nets] {
-    lassign [clock_net_loads $net] tree sinks
-    if {[llength $tree] == 0 || [llength $sinks] > 0 || [$net getBTermCount] > 0} continue
-    set worst 0.0
-    foreach iterm $tree {
-      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-    }
-    if {$worst > $trunk_slew_target} {
-      lappend slow_trunks $net
-      lappend summary [format "trunk_%s_slew_ps %.1f" [$net getName] $worst]
-    }
-  }
 
   global_route -start_incremental
 
@@ -162,24 +141,33 @@ if {$attempt == 1} {
   }
   lappend summary "leaf_buffers_moved [llength $moved]"
 
-  # REPEATERS ON SLOW TRUNK NETS
-  # A buffer of the driver's cell halfway between the driver and the centre of the loads takes over every load.
+  # REPEATERS ON LONG TRUNK NETS
+  # A trunk net whose farthest load stands more than 80 um from its driver gets a buffer of the driver's cell
+  # halfway between the driver and the centre of its loads, and the buffer takes over every load. The nets
+  # that the port buffers drive are among them.
   set repeaters {}
-  foreach net $slow_trunks {
+  foreach net [clock_nets] {
+    lassign [clock_net_loads $net] loads sinks
+    if {[llength $loads] == 0 || [llength $sinks] > 0 || [$net getBTermCount] > 0} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || [is_gate_master [$driver getMaster]]} continue
     lassign [net_driver_location $net] dx dy
-    set loads [lindex [clock_net_loads $net] 0]
+    set farthest 0
     set sx 0
     set sy 0
     foreach iterm $loads {
       set box [$iterm getBBox]
-      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+      incr sx $x
+      incr sy $y
     }
+    if {$farthest <= $repeat_limit} continue
+    lappend summary [format "trunk_%s_farthest_load_um %.1f" [$net getName] [expr {double($farthest) / $dbu}]]
     set master [$driver getMaster]
     set x [expr {($dx + $sx / [llength $loads]) / 2 - [$master getWidth] / 2}]
     set y [expr {($dy + $sy / [llength $loads]) / 2 - [$master getHeight] / 2}]

@@ -244,12 +244,11 @@ $(ECO_SWAP_DB): $(FLOW_BUILD)/eco_swap/inputs.sha
 # CLOCK MENDS ON THE ROUTED DATABASE
 # A buffer beside each clock port whose tree root stands more than 40 um of wire away, each leaf buffer more
 # than 40 um from its farthest sink moved to the middle of its sinks, and a repeater halfway along each trunk
-# net whose slew on the swapped database's extracted wires is over 54 ps (flow/clock_mend.tcl), routed on the
-# swapped database. A router stop on DRT-1231 writes the edited database again and exits with code 3; the next
-# session routes from there.
+# net whose farthest load is more than 80 um away (flow/clock_mend.tcl), routed on the swapped database. A
+# router stop on DRT-1231 writes the edited database again and exits with code 3; the next session routes from
+# there.
 CLOCK_MEND_DB := $(FLOW_BUILD)/clock_mend/$(DESIGN).odb
-CLOCK_MEND_INPUTS := $(ECO_SWAP_DB) flow/clock_mend.tcl flow/clock_mend_extract.tcl flow/clock_nets.tcl \
-  flow/eco_figures.tcl flow/hold_scenes.tcl flow/load.tcl \
+CLOCK_MEND_INPUTS := $(ECO_SWAP_DB) flow/clock_mend.tcl flow/clock_nets.tcl flow/eco_figures.tcl flow/hold_scenes.tcl \
   $(LATE_COMMON) constraints/$(DESIGN)_func.sdc $(FLOW_BUILD)/overlay/putian_qe_overlay.tcl $(KIT)/rcx_patterns.rules
 
 .PHONY: clock-mend
@@ -260,8 +259,7 @@ $(FLOW_BUILD)/clock_mend/inputs.sha: $(ECO_SWAP_DB) FORCE
 
 $(CLOCK_MEND_DB): $(FLOW_BUILD)/clock_mend/inputs.sha
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/edited.odb $(@D)/restarts.txt $(@D)/before.spef $(@D)/after.spef
-	$(FLOW_ENV) $(OPENROAD) -log $(@D)/extract.log flow/clock_mend_extract.tcl
+	rm -f $@ $(@D)/edited.odb $(@D)/restarts.txt $(@D)/after.spef
 	@for attempt in 1 2 3; do \
 	  rc=0; $(FLOW_ENV) CLOCK_MEND_ATTEMPT=$$attempt \
 	    $(OPENROAD) -log $(@D)/clock_mend_$$attempt.log flow/clock_mend.tcl || rc=$$?; \
