@@ -22,7 +22,9 @@ R5 is closed by the four-state simulation of the final netlist of run R5.
 S4 is closed by the hold of sign-off run S7. R6 is still open, for the
 reason in its row. R5's four-state simulation now also runs on the RTL text.
 
-Rows T8 and T9 come from sign-off run S9, T10 from S10 and T11 from S11. Rows T1 to T7 come from a review of the clock tree built by script
+Rows T8 and T9 come from sign-off run S9, T10 from S10, T11 from S11 and
+T12 from the clock slew check on S12's parasitics. Rows T1 to T7 come from a
+review of the clock tree built by script
 (specification, section Clocking), worked through the C19 tree of *Clock tree
 trials C11 to C19 and C21* on placement parasitics with clock wire at M5, as the skew
 check's estimate then read them (late arrivals at every pin: core skew
@@ -474,8 +476,9 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        cell beside the port, and the two nets are routed again. In runs B1
        and B2 ``clkbuf_port_clk_ring`` drives the root, whose input switches
        with 53.6 ps. The ring's flops all hang below the root, so their
-       skew is unchanged.
-     - sign-off electrical check at SS: no pin over in S11 and S12
+       skew is unchanged. The net from that buffer to the root is a clock
+       net, held to 60 ps (row T12).
+     - ``make clock-slew`` on S13's parasitics (row T12)
      - closed
    * - T11
      - One leaf buffer of ``clk_ring``'s tree, ``clkbuf_4_13__f_clk_ring``,
@@ -488,4 +491,21 @@ proposals for the next tree run, since the routed run on the rewritten RTL
        over 40 um away moves to the middle of its sinks, and its two nets
        are routed again (run B2).
      - sign-off clocks check at TT: 46.8 ps at most in S12
+     - closed
+   * - T12
+     - The sign-off command holds the clock pins of the sequential cells to the
+       60 ps clock limit at TT only, and judges every other clock net pin,
+       and every pin at SS and FF, against the 100 ps data limit. On the
+       layout of B2 with S12's parasitics, ``clock_centre/A`` switches with
+       71.6 ps at SS and 69.0 ps at FF, at the end of the 144 um net from
+       ``clock_root`` beside the port to the core's centre, and
+       ``clkbuf_4_2__f_clk_ring/A`` with 61.9 ps at SS, at the end of a
+       110 um net of ``clk_ring``'s tree. S12 passed both.
+     - high
+     - ``make clock-slew`` holds every pin of every clock net, the port
+       nets included, to 60 ps at SS and FF in both modes. The clock mend
+       stage puts a repeater of the driver's cell halfway along each trunk
+       net whose farthest load is more than 80 um away, eight nets in run
+       B4.
+     - ``make clock-slew`` on S13's parasitics
      - closed

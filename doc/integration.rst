@@ -10,9 +10,9 @@ neighbours and the chip must provide, and what the hand-off views hold. The
 records and the handshake are in *putian-qe interface*.
 
 Figures name the run that made them (see *Runs*). The clock latencies, the
-timing model's table, the drop and the power come from the layout of run B2
+timing model's table, the drop and the power come from the layout of run B4
 (route R9, ECO E13, threshold-voltage swap W5, clock mends) and its sign-off
-run S12, the last one signed off, or from B2's views. Figures that name S7
+run S13, the last one signed off, or from B4's views. Figures that name S7
 come from the earlier layout of route R7, signed off in S7, and were not
 measured again. The figures marked "views" were measured on views by
 ``make views-timing``.
@@ -325,8 +325,8 @@ from the clock edge at the port in both. The top reads the late model for
 setup and the early one for hold (``read_liberty -max`` and ``-min``), after
 checking that the two hold the same pins and arcs. The table gives the
 largest difference in port slack, model less flat, so a positive figure is an
-optimistic model. The first columns were measured on the views of B2 (the
-layout of sign-off run S12) with the early models, the last on the views of
+optimistic model. The first columns were measured on the views of B4 (the
+layout of sign-off run S13) with the early models, the last on the views of
 S7, which had the late model only (views).
 
 .. list-table::
@@ -334,23 +334,23 @@ S7, which had the late model only (views).
    :widths: 22 26 26 26
 
    * - check
-     - SS (B2)
-     - FF (B2)
+     - SS (B4)
+     - FF (B4)
      - S7, late model only
    * - input setup
-     - +8.7 ps (``cpl_data[3]``)
+     - +8.6 ps (``cpl_data[3]``)
      - +2.6 ps (``ring_in_data[53]``)
      - +8.6 ps SS, +5.6 ps FF
    * - input hold
-     - +2.7 ps (``wr_tag[7]``)
-     - +1.1 ps (``wr_tag[7]``)
+     - +2.8 ps (``wr_tag[7]``)
+     - +1.2 ps (``wr_tag[7]``)
      - +3.6 ps SS, -3.4 ps FF
    * - output setup (clock to output, late)
-     - +8.1 ps (``scan_out[1]``)
+     - +8.2 ps (``scan_out[1]``)
      - +5.3 ps (``scan_out[1]``)
      - +8.0 ps SS, +3.3 ps FF
    * - output hold (clock to output, early)
-     - -3.2 ps at most (``ring_out_data[32]``), -5.4 ps at ``scan_out[1]``
+     - -3.3 ps at most (``ring_out_data[32]``), -5.5 ps at ``scan_out[1]``
      - -1.3 ps at most (``scan_out[15]``), -4.0 ps at ``scan_out[1]``
      - +147.2 ps SS, +78.9 ps FF (``scan_out[0]``)
 
@@ -409,7 +409,7 @@ the scan and the functional data inputs of the scan flops.
 
 The clock latency from each clock pin to the block's registers is this, with
 the ``BUFx4_ASAP7_75t_R`` of the constraints driving the clock pin (views of
-run B2, flat netlist, ``make views-timing``). The mean is the reference of
+run B4, flat netlist, ``make views-timing``). The mean is the reference of
 every port budget.
 
 .. list-table::
@@ -423,37 +423,37 @@ every port budget.
      - latest register
    * - ``clk_core``
      - SS
-     - 270.2 ps
-     - 233.9 ps
-     - 310.3 ps
+     - 277.0 ps
+     - 239.9 ps
+     - 317.9 ps
    * - ``clk_core``
      - FF
-     - 180.0 ps
-     - 150.1 ps
-     - 210.8 ps
+     - 181.4 ps
+     - 151.2 ps
+     - 212.7 ps
    * - ``clk_ring``
      - SS
-     - 150.5 ps
-     - 127.6 ps
-     - 173.9 ps
+     - 170.4 ps
+     - 139.2 ps
+     - 196.2 ps
    * - ``clk_ring``
      - FF
-     - 104.8 ps
-     - 87.8 ps
-     - 121.9 ps
+     - 114.5 ps
+     - 93.8 ps
+     - 131.8 ps
 
 The timing models give the range without a driver on the clock pin, as
-``min_clock_tree_path`` and ``max_clock_tree_path``: 225.6 to 316.3 ps at SS,
-178.3 to 247.7 ps at TT and 146.2 to 217.2 ps at FF for ``clk_core``, and
-119.8 to 176.1, 97.8 to 141.2 and 84.1 to 125.6 ps for ``clk_ring``. The
+``min_clock_tree_path`` and ``max_clock_tree_path``: 231.4 to 323.3 ps at SS,
+181.2 to 249.4 ps at TT and 147.3 to 216.6 ps at FF for ``clk_core``, and
+131.2 to 198.4, 105.8 to 153.2 and 90.1 to 132.9 ps for ``clk_ring``. The
 driver adds about 8 to 11 ps on either clock at SS. ``clk_ring`` enters
-through a buffer beside its pin (``clkbuf_port_clk_ring``), which drives the
-ring's tree 144 um away. The port registers lie within 16.5 ps of the mean
-(S12, port skew).
+through a buffer beside its pin (``clkbuf_port_clk_ring``) and a repeater
+halfway to the ring's tree, 144 um away. The port registers lie within
+17.5 ps of the mean (S13, port skew).
 
 The top balances its own tree so that the neighbours' registers on each
 ``clk_core`` interface are clocked at the block's mean arrival, that is
-270.2 ps after the edge at the block's ``clk_core`` pin at SS and 180.0 ps at
+277.0 ps after the edge at the block's ``clk_core`` pin at SS and 181.4 ps at
 FF. The top's tree follows the corner as the block's does only if it is built
 from the same kind of cells, so the balance is checked at both corners. The
 ring ports have 4 ns of budget, so ``clk_ring`` needs no balancing beyond the
@@ -563,7 +563,7 @@ x 3.29 to 187.01 um, and M8 carries nothing else. The
 chip grid joins the block by M9 straps laid on the block's pins, so each
 instance is placed on the chip's 21.6 um M9 grid with its straps aligned.
 
-The static IR drop inside the block, from its M9 pins, is this (S12, at TT
+The static IR drop inside the block, from its M9 pins, is this (S13, at TT
 with the workload's activity and the macro power of the specification):
 
 .. list-table::
@@ -586,7 +586,7 @@ with the workload's activity and the macro power of the specification):
 The chip grid's drop down to the block's pins adds to the block's own. If the
 chip holds 3% from its bumps to the cells, the grid above each instance may
 drop no more than the last column. The block's power at TT on the workload is
-81.4 mW (S12).
+81.4 mW (S13).
 
 Scan
 ====
@@ -595,8 +595,8 @@ The block has 16 scan chains, stitched by location, each on one clock and
 without lockup latches. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. Every scan flop is an ``SDFHx1`` with only an inverted
 output, so a chain with an odd number of flops delivers its data inverted
-(chain lengths from the final netlist of B2, shifted by ``make scan-shift``
-beside S12).
+(chain lengths from the final netlist of B4, shifted by ``make scan-shift``
+beside S13).
 
 .. list-table::
    :header-rows: 1
@@ -622,12 +622,12 @@ beside S12).
 The chains hold 27,833 flops. The reset synchronizers are not scanned. A load
 takes 1,847 shift cycles, 18.5 us at 100 MHz. In mode ``shift`` both clocks
 run at 100 MHz, and the scan ports and ``scan_en`` have 40% of the 10 ns
-period outside the block (4 ns), counted from the mean clock arrival. In S12,
-shift setup passes with +4,693.9 ps at SS, hold with +25.3 ps at SS and
+period outside the block (4 ns), counted from the mean clock arrival. In S13,
+shift setup passes with +4,683.6 ps at SS, hold with +24.9 ps at SS and
 +5.4 ps at FF. ``scan_en`` drives the SE pins of the 27,833 scan flops and the
 test enables of 1,551 clock gates through a tree of 1,578 buffers; its latest
 pin is 664 ps after the port at SS and its earliest 245 ps at FF (ECO E13's
-extraction), which leaves +4,981.1 ps of setup at SS (S12). The scan outputs switch
+extraction), which leaves +4,974.1 ps of setup at SS (S13). The scan outputs switch
 within the 100 ps limit.
 
 Keep-outs and routing over the block
@@ -657,7 +657,7 @@ What the views leave out
   outside load. The reset inputs carry their release check only, not the
   block's bound of one period.
 * The models carry no power and no internal paths. The block's own timing is
-  signed off flat (S12).
+  signed off flat (S13).
 * The SRAM macros have a typical view only, which every corner uses under the
   overlay's macro derates, so every figure of the models is an estimate.
 * The three parasitics files are one extraction, since the kit has one set of

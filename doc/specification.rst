@@ -481,7 +481,7 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the middle of the south edge. Every register and macro
-clock pin of ``clk_core`` sits exactly eight tree cells below the port, gated
+clock pin of ``clk_core`` sits exactly nine tree cells below the port, gated
 or not:
 
 .. list-table::
@@ -494,6 +494,9 @@ or not:
    * - root
      - 1
      - beside the port; drives the wire to the centre of the core
+   * - root repeater
+     - 1
+     - halfway along that wire, added on the routed layout (below)
    * - centre, halves, quadrants
      - 1, 2, 4
      - H-tree: the centre drives the middles of the west and east halves, each
@@ -528,6 +531,15 @@ leaf drivers gave 79.9 ps of core skew at SS on placement parasitics, against
 33.4 ps for this one (*Clock tree trials C11 to C19 and C21*).
 ``clk_ring`` keeps a small tree of the tree builder's own near the south pins,
 with its trunk nets also on M6 and M7.
+
+Every clock net must switch within 60 ps at SS and FF. On M6 and M7 a trunk
+net of more than about 80 um reaches that limit through its own wire, so a
+larger driver does not help and a detour of the router adds to the slew with
+the square of the length. A stage on the routed layout (flow/clock_mend.tcl)
+therefore puts a repeater of the driver's cell halfway along each trunk net
+whose farthest load is more than 80 um away, a buffer beside each clock port
+whose root stands more than 40 um away, and moves each leaf buffer whose
+farthest sink is more than 40 um away to the middle of its sinks.
 
 Delay matching
 --------------

@@ -57,7 +57,8 @@ skew-check:
 
 # CLOCK NET SLEW AT BOTH CORNERS
 # Every pin of every clock net, the nets from the clock ports included, in both modes. The sign-off command
-# holds register clock pins to this limit at the typical corner only, and other clock net pins to the data limit.
+# holds the clock pins of the sequential cells to this limit at the typical corner only, and other clock net pins
+# to the data limit.
 clock-slew:
 	$(need_db)
 	$(call clock_slew_run,$(CHECK_DB),$(CHECKS_BUILD))

@@ -29,7 +29,8 @@ changes and the shift constraints that time ``scan_en``, from placement to
 sign-off, is in *Runs P7, C23, G12, R9, E12, W4 and S9*, and the ECO on R9 that
 builds the ``scan_en`` tree, with its swap and sign-off run, in *Runs E13, W5
 and S10*. The clock mends on W5 and the sign-off runs on them are in *Runs
-B1, S11, B2 and S12*.
+B1, S11, B2 and S12*, and the repeaters on long trunk nets, with sign-off run
+S13, in *Runs B3, B4 and S13*.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +564,28 @@ B1, S11, B2 and S12*.
      - 142,650
      - 193.4 x 290.0
      - *Runs B1, S11, B2 and S12*
+   * - B3
+     - ``6fa914d`` (``d7b4a08``)
+     - clock mends on W5 with repeaters on the three trunk nets over 54 ps, ten nets routed clean in one router session (33.3 min); the router's detours left ``clkbuf_4_12__f_clk_ring/A`` at 66.9 ps; not finished
+     - +6.9 (its own extraction)
+     - 0
+     - +2.8
+     - 0 (layers)
+     - 0 router markers
+     - not read
+     - 193.4 x 290.0
+     - *Runs B3, B4 and S13*
+   * - B4
+     - ``e936ef0`` (``d7b4a08``)
+     - clock mends on W5 with repeaters on the eight trunk nets over 80 um, 18 nets routed clean in one router session (32.2 min); finish, GDS, views
+     - +7.0 (its own extraction); S13: +7.0
+     - 0
+     - +5.4
+     - 0 (layers)
+     - 0 router markers
+     - 142,658
+     - 193.4 x 290.0
+     - *Runs B3, B4 and S13*
 
 The function runs (signoff lock, design, bench, coverage and mutants) are in
 *Function checks* below.

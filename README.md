@@ -15,7 +15,7 @@ M6 and M7). It holds 12 SRAM macros and four translation lanes (`LANES = 4`).
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run B2 (route R9 with the ECO E13, the
+The picture is the final database of run B4 (route R9 with the ECO E13, the
 swap W5, the clock mends and the scripted clock tree, see runs/), drawn by `make layout-picture`
 (scripts/layout_picture.py): macros by instance, standard-cell rows, pins by
 interface, and the M6 and M7 wire of the clock trunk nets in red; other
@@ -26,16 +26,16 @@ routing is hidden.
 Figures name the run that produced them (runs/README.rst). Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with the overlay,
 propagated clocks and the parasitics that signoff extracts from the routed
-layout of run B2 (route R9, ECO E13 with its full reroute, swap W5 and the
-clock mends, on the RTL of commit `d7b4a08`; whole sign-off run S12),
+layout of run B4 (route R9, ECO E13 with its full reroute, swap W5 and the
+clock mends, on the RTL of commit `d7b4a08`; whole sign-off run S13),
 unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | func +6.8 ps; TT +232.8, FF +314.5 | S12, met |
-| shift setup and hold, `scan_en` timed as a `clk_core` input (4 ns outside) | no violation at 100 MHz | setup at SS +4,693.9 ps (`scan_en` to the SE pins +4,981.1 ps, through the tree that the ECO builds), TT +5,124.0, FF +5,333.2; hold as in func. S9, with the chained `scan_en` net: -777.6 ps at SS | S12, met |
-| hold at SS and FF, 10 ps uncertainty | no violation | SS +25.3 ps, TT +17.1, FF +5.4 (func and shift) | S12, met |
-| data slew | 100 ps | no pin over; worst `place39996/A` 99.3 ps at SS. `clkbuf_0_clk_ring/A`, the input of the `clk_ring` root, 53.6 ps behind the port buffer (B2's extraction; S10: 101.6 ps from the port); the scan outputs are under the limit since the ECO repeats them (S9: `scan_out[3]` 212.6 ps) | S12, met |
+| clock, setup at SS with overlay | 1250 ps, 40 ps uncertainty | func +7.0 ps; TT +231.9, FF +313.7 | S13, met |
+| shift setup and hold, `scan_en` timed as a `clk_core` input (4 ns outside) | no violation at 100 MHz | setup at SS +4,683.6 ps (`scan_en` to the SE pins +4,974.1 ps, through the tree that the ECO builds), TT +5,118.3, FF +5,328.9; hold as in func. S9, with the chained `scan_en` net: -777.6 ps at SS | S13, met |
+| hold at SS and FF, 10 ps uncertainty | no violation | SS +24.9 ps, TT +17.1, FF +5.4 (func and shift) | S13, met |
+| data slew | 100 ps | no pin over; worst `place39996/A` 99.3 ps at SS; the scan outputs are under the limit since the ECO repeats them (S9: `scan_out[3]` 212.6 ps) | S13, met |
 | work requests per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | completions per 1000 cycles | at least 950 | 1000 | bench `test=workload` |
 | hit latency, west accept to east valid | at most 10 cycles | 8 | bench `test=workload` |
@@ -43,49 +43,52 @@ unless the row names another run.
 | doorbell rate, from an idle block | one every two cycles | 503 per 1000 cycles (402 M/s) | bench `test=workload`, met |
 | doorbell rate, 1000 cycles after the fetch table fills | one every two cycles (at least 480 judged) | 448 to 455 per 1000 cycles, seeds 1 to 4; one every two cycles again about 400 cycles later (`make doorbell-rate`) | not met |
 | event counter 15, queues entering overflow together | each counted | two queues in one cycle count 2 (bench `test=overflow`) | met |
-| timing models, output hold against flat timing | model at most 5 ps optimistic (`make views-timing`) | at most -3.2 ps at SS and -1.3 ps at FF, so never optimistic; the check fails on the late model, as it should (see Timing model in doc/integration.rst) | B2 views, met |
+| timing models, output hold against flat timing | model at most 5 ps optimistic (`make views-timing`) | at most -3.3 ps at SS and -1.3 ps at FF, so never optimistic; the check fails on the late model, as it should (see Timing model in doc/integration.rst) | B4 views, met |
 | outline | 1.5:1, west and east long, 52% start | die 197.694 x 294.300 um, core 193.374 x 289.980 um, fixed at RTL freeze; 60.99% routed | S4 |
-| cells | about 50,000 (plan estimate) | 122,305 after synthesis, 142,650 standard cells routed (the ECO's `scan_en` tree has 543 cells fewer than placement's buffers; the scan outputs gain 8 repeaters, `clk_ring` its port buffer) | B2 |
+| cells | about 50,000 (plan estimate) | 122,305 after synthesis, 142,658 standard cells routed (the ECO's `scan_en` tree has 543 cells fewer than placement's buffers; the scan outputs gain 8 repeaters, `clk_ring` its port buffer, the long trunk nets 8 repeaters) | B4 |
 | SRAM macros | 12 | 12 | S4 |
-| SLVT share | at most 32% of cells | 1.57% (2,241 of 142,650 cells, clock tree cells SLVT; `make slvt-check`) | B2 |
-| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (B2 final database, sign-off run S12's extracted parasitics): 40.6 ps at SS, 38.0 ps at FF over 27,717 pins (`make skew-check`); S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S12, met |
-| clock-pin slew | 60 ps | 46.8 ps at TT (`u_completion.u_output.entry[588]`), no pin over; S11, before the leaf buffer moved: 60.57 ps at `u_ring.u_acknowledge_sync.first_stage` | S12, met |
-| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (E13's full reroute and B2): 376 trunk nets, 470.2 um (3.9%) of 12,200.6 um of trunk wire on M2 to M5 in 531 jogs where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); R9: 468.4 um in 517 jogs | B2, R9; not met |
-| static IR drop | 3% per rail | 2.01% on VSS (14.1 mV), 1.72% on VDD (12.0 mV) | S12 |
-| power (reported) | none | 81.4 mW at TT on the workload | S12 |
-| DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S12 |
+| SLVT share | at most 32% of cells | 1.58% (2,249 of 142,658 cells, clock tree cells SLVT; `make slvt-check`) | B4 |
+| core skew | 80 ps at SS and FF: largest clock arrival difference over clk_core register and macro pins, no derate, routed parasitics | scripted tree (B4 final database, sign-off run S13's extracted parasitics): 41.0 ps at SS, 38.3 ps at FF over 27,717 pins (`make skew-check`); S7 chain (tree builder's tree): 99.0 ps at SS, 80.2 ps at FF | S13, met |
+| clock net slew at SS and FF | 60 ps at every pin of every clock net, the nets from the clock ports included | `clk_core` 58.0 ps at SS and 42.4 ps at FF (the clock pin of `u_completion.u_output.entry[588]`), 20.6 and 10.6 ps on its port net; `clk_ring` 40.3 and 36.7 ps (`clkbuf_4_12__f_clk_ring/A`), 19.9 and 10.3 ps on its port net; no pin over in either mode (`make clock-slew`, which stands in for the sign-off command, see signoff/pending). B2 on S12's parasitics, before the trunk repeaters: 71.6 ps at SS and 69.0 at FF at `clock_centre/A`, 61.9 ps at SS at `clkbuf_4_2__f_clk_ring/A` | S13, met |
+| clock-pin slew at TT (sign-off clocks check) | 60 ps | 46.8 ps (`u_completion.u_output.entry[588]`), no pin over; S11, before the leaf buffer moved: 60.57 ps at `u_ring.u_acknowledge_sync.first_stage` | S13, met |
+| clock trunks on M6 and M7 | every trunk net, apart from pin vias | scripted tree, routed (E13's full reroute and B4): 384 trunk nets, 472.0 um (3.9%) of 12,216.1 um of trunk wire on M2 to M5 in 539 jogs where trunk wires come down to pins (`make clock-layers` fails: it exempts only pieces within 0.5 um of a pin); B2: 470.2 um in 531 jogs | B4, B2; not met |
+| static IR drop | 3% per rail | 2.01% on VSS (14.1 mV), 1.72% on VDD (12.0 mV) | S13 |
+| power (reported) | none | 81.4 mW at TT on the workload | S13 |
+| DRC | no class beyond a stock block's | no router marker; no judged deck marker in 120 of 600 windows (171 at the grid's via stacks in S3, gone with the via rows capped at eight) | S13 |
 | line and branch coverage | 90% | passed | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
 ## Status
 
-The whole sign-off run S12 ended in SIGNOFF PASS, with 28 checks passed and
-none failed or open. It read the final database of run B2: route R9 on the present RTL (commit `d7b4a08`),
-the ECO E13, which builds the `scan_en` net again as a tree and repeats the
-long scan outputs (flow/scan_enable_tree.tcl), the threshold-voltage swap W5
-and the clock mends of flow/clock_mend.tcl (runs E13, W5, B1, S11, B2 and
-S12 in runs/). The clock mends take out the two faults that S10 and S11
-found in `clk_ring`'s tree, which the tree builder made:
+The whole sign-off run S13 ended in SIGNOFF PASS, with 28 checks passed and
+none failed or open. It read the final database of run B4: route R9 on the
+present RTL (commit `d7b4a08`), the ECO E13, which builds the `scan_en` net
+again as a tree and repeats the long scan outputs
+(flow/scan_enable_tree.tcl), the threshold-voltage swap W5 and the clock
+mends of flow/clock_mend.tcl (runs E13, W5, B1, S11, B2, S12, B3, B4 and S13
+in runs/). The clock mends hold every clock net to the 60 ps limit at SS and
+FF. They put a buffer beside the `clk_ring` port, whose root stands 144 um
+away, move one leaf buffer of `clk_ring` that stood 90 um from its flops,
+and put a repeater halfway along each of the eight trunk nets whose
+farthest load stands more than 80 um from the driver. `make clock-slew` then reads at most 58.0 ps at SS and 42.4 ps at FF
+on any clock net pin.
 
-- The root stood 144 um of wire from the port, and its input switched with
-  101.6 ps at SS (S10). A buffer beside the port now drives it, and that
-  pin reads 53.6 ps.
-- One leaf buffer stood 90 um from its three flops, whose clock pins
-  switched with 60.57 ps at TT, against 60 (S11). It now stands among them.
-
-Three items stay open in signoff/pending as stated misses: the clock trunk
-layers (short jogs at pins fail `make clock-layers`), the trunk rule's single
+The sign-off command holds only the clock pins of the sequential cells to
+60 ps, and only at TT, so `make clock-slew` stands in for the rest of that
+limit and its row in signoff/pending starts with 'tool:'. Three more items
+stay open in signoff/pending as stated misses: the clock trunk layers
+(short jogs at pins fail `make clock-layers`), the trunk rule's single
 width, and the doorbell rate after the fetch table has filled (`make
-doorbell-rate`). `make signoff` runs the whole chain: route, ECO, swap, clock
-mends, finish, views, the sign-off command and the own checks.
+doorbell-rate`). `make signoff` runs the whole chain: route, ECO, swap,
+clock mends, finish, views, the sign-off command and the own checks.
 
 - **Function.** All twelve testbench runs pass on the RTL at seeds 1 to 6,
   and the `doorbell_rate` run fails (`make doorbell-rate`). Signoff's
   lock, design, bench, coverage and mutant checks pass in CI. The protocol
   models pass (`make model`, see doc/protocol_models.rst). The bench also
   passes on the synthesised and the final netlist (signoff gatesim,
-  24 of 24 in S12), and that netlist is proved equal to the synthesised one
-  and to the RTL (equiv, rtl in S12), with structure and crossings clean.
+  24 of 24 in S13), and that netlist is proved equal to the synthesised one
+  and to the RTL (equiv, rtl in S13), with structure and crossings clean.
 - **Size.** Synthesis gives 122,305 cells with 27,837 flip-flops (run S9), against the
   plan's 50,000. The plan under-counted its own storage: the miss buffer holds
   eight whole work requests with their fill data (about 8,000 flip-flops), the
@@ -96,7 +99,8 @@ mends, finish, views, the sign-off command and the own checks.
   about 2,500 cells, under 3% of the block.
 - **Clock tree.** Built by script (flow/clock_leaves.tcl, flow/clock_tree.tcl),
   not by the tree builder: every register and macro clock pin of `clk_core` sits
-  eight cells below the port. Each clock gate is cut into leaf clusters of at
+  nine cells below the port, counting the repeater that the last stage puts
+  on the root's wire. Each clock gate is cut into leaf clusters of at
   most 24 registers, each with its own copy of the gate, and free registers get
   leaf buffers in clusters of the same size; gates and buffers are sized from
   the kit's tables for one delay. Above them an H-tree reaches 64 tap regions,
@@ -108,9 +112,12 @@ mends, finish, views, the sign-off command and the own checks.
   0.064 um (record G6). `clk_ring` keeps a small tree of the tree builder's,
   whose root stood 144 um of wire from the port and one of whose leaf
   buffers stood 90 um from its flops. A last stage on the routed database
-  puts a buffer beside each clock port whose root is over 40 um away, and
-  moves each leaf buffer whose farthest sink is over 40 um away to the
-  middle of its sinks (flow/clock_mend.tcl, run B2).
+  puts a buffer beside each clock port whose root is over 40 um away, moves
+  each leaf buffer whose farthest sink is over 40 um away to the middle of
+  its sinks, and puts a repeater halfway along each trunk net whose
+  farthest load is over 80 um away (flow/clock_mend.tcl, run B4). On M6 and
+  M7 such a net's own wire sets its slew: the 144 um from `clock_root` to
+  the core's centre read 71.6 ps at SS without a repeater.
 - **Timing.** After hold repair a mend puts a delay cell in front of each
   endpoint still short (record C7), which cleared the scan shift misses. The
   global-route stage repairs slews once, at a 20% margin, ahead of setup
@@ -128,7 +135,7 @@ mends, finish, views, the sign-off command and the own checks.
   after the RTL freeze so that Icarus 13 reads them (it takes no variable index
   into a struct member); sign-off's `rtl` check proves the netlist of run S7
   equal to the new RTL. `make fourstate-netlist` runs the same bench on the
-  final netlist and passes on the netlists of R5, R6, W1, W2 and B2; its planted
+  final netlist and passes on the netlists of R5, R6, W1, W2, B2 and B4; its planted
   fault (the reset taken off `control.enable`) fails as it should.
 - **RTL freeze.** The RTL is frozen and the outline with it: die 197.694 by
   294.300 um, core 193.374 by 289.980 um (3,581 sites by 1,074 rows), which
@@ -166,11 +173,12 @@ under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (CI runs it through .ci/run): `signoff run signoff/putian_qe.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, then the floorplan and scan check with its planted faults and `signoff run --early` on the placed database, side by side (runs/CI_time.rst) |
-| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap`, `make clock-mend` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (timing edits, then the `scan_en` tree and the scan output repeaters; its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to two sessions, the second a full route on the kept guides, flow/eco_route.tcl), the threshold-voltage swap after it (slews, setup, hold), and the clock mends on the swapped database (a buffer beside a clock port far from its root, far leaf buffers moved to their sinks; flow/clock_mend.tcl), which the finish reads |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-swap`, `make clock-mend` | the flow through placement, the clock trees, global and detailed routing, the ECO on the routed database (timing edits, then the `scan_en` tree and the scan output repeaters; its parasitics extracted in a session of their own, flow/eco_extract.tcl; its router in up to two sessions, the second a full route on the kept guides, flow/eco_route.tcl), the threshold-voltage swap after it (slews, setup, hold), and the clock mends on the swapped database (a buffer beside a clock port far from its root, far leaf buffers moved to their sinks, repeaters on trunk nets over 80 um; flow/clock_mend.tcl), which the finish reads |
 | `make finish`, `make views` | fill and the final database, and the hand-off views: GDS, LEF, Liberty one corner a session, netlist, SPEF and SDC by mode and corner |
 | `make layout-picture` | runs/layout.png, drawn from the final database by scripts/layout_picture.py (OpenROAD's Python, KLayout's module) |
-| `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew on sign-off's extracted parasitics (so after a sign-off run), SLVT share, the scan shift simulation through all 16 chains, the four-state simulation of the RTL and the netlist, the views read back, the timing models against flat timing, the mutant proof and the doorbell rate |
+| `make own-checks` | the project's own checks with their planted faults: floorplan and scan order, clock wire by layer (the clock-layer report), core skew and clock net slew on sign-off's extracted parasitics (so after a sign-off run), SLVT share, the scan shift simulation through all 16 chains, the four-state simulation of the RTL and the netlist, the views read back, the timing models against flat timing, the mutant proof and the doorbell rate |
 | `make signoff` | the whole level from a clean checkout to GDS and the views, `signoff run` in every mode and corner, then the own checks (outside CI) |
+| `make clock-slew` | every pin of every clock net, from the clock ports to the register and macro clock pins, at SS and FF in both modes against 60 ps, on sign-off's parasitics; it stands in for the sign-off command, which holds only the clock pins of the sequential cells to 60 ps, and only at TT |
 | `make skew-check SKEW_ESTIMATE=1 CHECK_DB=...` | core skew of a tree database on placement parasitics, an estimate for the tree stage that is never judged |
 | `make views-check`, `make views-check-fault` | the views read back in OpenROAD, OpenSTA and KLayout, the late and early Liberty models included, and the check failing on a LEF without one pin |
 | `make views-timing`, `make views-timing-fault` | the Liberty models timed against flat timing at SS and FF (late model for setup, early model for hold); fails where the models read an output's hold more than 5 ps better than flat timing, and the fault case, with the late model read for hold, must fail |
