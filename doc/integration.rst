@@ -12,10 +12,10 @@ records and the handshake are in *putian-qe interface*.
 Figures name the run that made them (see *Runs*). The clock latencies, the
 timing model's table, the drop and the power come from the layout of run B4
 (route R9, ECO E13, threshold-voltage swap W5, clock mends) and its sign-off
-run S13, the last one signed off, or from B4's views. Figures that name S7
-come from the earlier layout of route R7, signed off in S7, and were not
-measured again. The figures marked "views" were measured on views by
-``make views-timing``.
+run S13, the last whole sign-off run (SIGNOFF PASS), or from B4's views.
+Figures that name S7 come from the earlier layout of route R7, whose whole
+sign-off run S7 also gave SIGNOFF PASS, and were not measured again. The
+figures marked "views" were measured on views by ``make views-timing``.
 Every timing figure rests on the typical-only SRAM models with the overlay's
 macro derates, so it is an estimate.
 
@@ -657,7 +657,7 @@ What the views leave out
   outside load. The reset inputs carry their release check only, not the
   block's bound of one period.
 * The models carry no power and no internal paths. The block's own timing is
-  signed off flat (S13).
+  checked flat, in the whole sign-off run S13.
 * The SRAM macros have a typical view only, which every corner uses under the
   overlay's macro derates, so every figure of the models is an estimate.
 * The three parasitics files are one extraction, since the kit has one set of

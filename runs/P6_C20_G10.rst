@@ -4,8 +4,8 @@ Runs P6, C20 and G10
 The flow from synthesis on the rewritten RTL (``b7c480f``, the same logic as
 ``5018456`` in a form that Icarus 13 reads; sign-off's ``rtl`` check proves
 the S7 netlist equal to it), with the scripted clock tree of *Clock tree
-trials C11 to C19 and C21*. Everything runs in ``build/flow_n``, so the signed-off
-chain of S7 in ``build/flow`` stays as it was. Thread counts as in the flow
+trials C11 to C19 and C21*. Everything runs in ``build/flow_n``, so the chain of
+sign-off run S7 in ``build/flow`` stays as it was. Thread counts as in the flow
 (8, detailed route 12).
 
 P6: placement

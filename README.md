@@ -60,6 +60,10 @@ unless the row names another run.
 
 ## Status
 
+The block is not signed off: `make clock-layers` fails on short trunk jogs
+at pins, `make doorbell-rate` fails on the rate after the fetch table has
+filled, and the trunk rule's double width is not drawn (the trunk has the
+layers' single width), each listed in signoff/pending.
 The whole sign-off run S13 ended in SIGNOFF PASS, with 28 checks passed and
 none failed or open. It read the final database of run B4: route R9 on the
 present RTL (commit `d7b4a08`), the ECO E13, which builds the `scan_en` net
@@ -75,12 +79,9 @@ on any clock net pin.
 
 The sign-off command holds only the clock pins of the sequential cells to
 60 ps, and only at TT, so `make clock-slew` stands in for the rest of that
-limit and its row in signoff/pending starts with 'tool:'. Three more items
-stay open in signoff/pending as stated misses: the clock trunk layers
-(short jogs at pins fail `make clock-layers`), the trunk rule's single
-width, and the doorbell rate after the fetch table has filled (`make
-doorbell-rate`). `make signoff` runs the whole chain: route, ECO, swap,
-clock mends, finish, views, the sign-off command and the own checks.
+limit and its row in signoff/pending starts with 'tool:'. `make signoff`
+runs the whole chain: route, ECO, swap, clock mends, finish, views, the
+sign-off command and the own checks.
 
 - **Function.** All twelve testbench runs pass on the RTL at seeds 1 to 6,
   and the `doorbell_rate` run fails (`make doorbell-rate`). Signoff's
