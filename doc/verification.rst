@@ -128,12 +128,16 @@ Runs
      - throughput and latency goals, R7, S3
      - misses, random readies
    * - ``misses``
-     - Four entries of one key and of two keys in one set with the latency
-       limit. Queue A waits 1,200 cycles for a fill behind its first request
-       while queue B's 48 hits must all leave within 10 cycles each. Twelve
+     - Two fills into full sets, one in a set of bank 1 whose top bit (key
+       bit 17) is one, by a key whose bit 18 is zero, and one in a set of
+       bank 2 whose top bit is zero, by a key whose bit 18 is one: the key in
+       way ``key[18]`` must be fetched again and the key in the other way
+       must hit. Four entries of one key and of two keys in one set with the
+       latency limit. Queue A waits 1,200 cycles for a fill behind its first
+       request while queue B's 48 hits must all leave within 10 cycles each. Twelve
        queues of mixed requests with fills of up to 400 cycles, returned out
        of order, ``mem_req_ready`` and ``df_ready`` random.
-     - R1, R7, C2, fills out of order
+     - R1, R7, C2, fills out of order, the victim way of a full set
      - ``tx_ready`` low
    * - ``replay``
      - Mixed traffic with ``tx_ready`` and ``cq_ready`` random every cycle.
@@ -313,8 +317,9 @@ Mutants
 
 ``signoff`` catches 26 of the 30 mutants drawn over all modules (bar 26) and
 17 of the 20 drawn in control logic (bar 14). Each survivor of the first
-draw was put by hand into a copy of the RTL and run against the bench. The
-checks added for them catch these:
+draw, and one mutant outside the draw (the last row), was put by hand into a
+copy of the RTL and run against the bench. The checks added for them catch
+these:
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +343,11 @@ checks added for them catch these:
    * - lane 0 always checks the local write right
      - ``test=protocol``
      - read-only and write-only keys in every entry position
+   * - ``qe_cache_bank`` line 97, the victim way of a full set taken from
+       key bit 17 (the set's top bit) in place of bit 18
+     - ``test=misses``
+     - a fill into a full set of each top-bit value: the key in way
+       ``key[18]`` is fetched again, the key in the other way hits
 
 Four survivors show no difference at the ports that the specification
 defines:

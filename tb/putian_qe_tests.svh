@@ -218,6 +218,66 @@
     wait_idle();
   endtask
 
+  // Whether a cold key of the bank lies in the set.
+  function automatic bit cold_set(int bank, int set);
+    foreach (cold_keys[i]) begin
+      if (int'(cold_keys[i][9:8]) == bank && int'(cold_keys[i][17:10]) == set) return 1;
+    end
+    return 0;
+  endfunction
+
+  // FILL INTO A FULL SET
+  // Keys A and B fill ways 0 and 1 of an empty set, then key C, with bit 18
+  // equal to way, fills the full set. C must replace way key[18], as the
+  // putian-qe interface gives it (section Same set): the key left in the other
+  // way hits, with no fill request, and the replaced key misses and is fetched
+  // once more.
+  task automatic fill_full_set(int bank, int set, bit way);
+    bit [31:0] keys[$];
+    bit [31:0] key_a;
+    bit [31:0] key_b;
+    bit [31:0] key_c;
+    bit [31:0] kept;
+    bit [31:0] replaced;
+    key_a = make_key(bank, set, 2 * $urandom_range(4095) + 1, 11);
+    key_b = make_key(bank, set, 2 * $urandom_range(4095), 22);
+    key_c = make_key(bank, set, 2 * (4096 + $urandom_range(4095)) + int'(way), 33);
+    set_used[bank][set] = 1;
+    keys = '{key_a, key_b, key_c};
+    foreach (keys[i]) begin
+      model.keys.write(keys[i], key_entry(PD_MAIN, 32, 4'hf));
+      model.keys.forget(keys[i]);
+    end
+    foreach (keys[i]) begin
+      bit [31:0] one[$];
+      one = '{keys[i]};
+      void'(post(send_wq(1), request_with_keys(send_wq(1), one)));
+      ring_work_doorbell(send_wq(1));
+      wait_idle();
+      if (!fill_requests.exists(keys[i]) || fill_requests[keys[i]] != 1) begin
+        fail($sformatf("key %h, new to set %0d of bank %0d, was not fetched exactly once", keys[i], set, bank));
+      end
+    end
+    kept = way ? key_a : key_b;
+    replaced = way ? key_b : key_a;
+    keys = '{kept, replaced};
+    foreach (keys[i]) begin
+      bit [31:0] one[$];
+      one = '{keys[i]};
+      void'(post(send_wq(1), request_with_keys(send_wq(1), one)));
+      ring_work_doorbell(send_wq(1));
+      wait_idle();
+    end
+    if (fill_requests[kept] != 1) begin
+      fail($sformatf("key %h in way %0d of full set %0d of bank %0d was replaced by key %h, whose bit 18 names way %0d",
+                     kept, int'(!way), set, bank, key_c, int'(way)));
+    end
+    if (fill_requests[replaced] != 2) begin
+      fail($sformatf("key %h in way %0d of full set %0d of bank %0d was not replaced by key %h, whose bit 18 names it",
+                     replaced, int'(way), set, bank, key_c));
+    end
+  endtask
+
   // MISSES: FOUR ENTRIES OF ONE KEY, A SLOW MISS WITH ANOTHER QUEUE FLOWING,
   // MISSES FILLING THE PIPELINE
   task automatic test_misses();
@@ -229,6 +289,22 @@
     make_keys(8, 48);
     set_up(12, 4, 6, 6, 8);
     warm_up(send_wq(0));
+
+    // fills into full sets, whose victim way is key bit 18: one in a set whose
+    // top bit (key bit 17) is one with bit 18 zero, one in a set whose top bit
+    // is zero with bit 18 one
+    for (int set = 255; set >= 128; set--) begin
+      if (set != 201 && !cold_set(1, set)) begin
+        fill_full_set(1, set, 0);
+        break;
+      end
+    end
+    for (int set = 0; set < 128; set++) begin
+      if (!set_used[2][set]) begin
+        fill_full_set(2, set, 1);
+        break;
+      end
+    end
 
     // four entries of one key and of two keys in one set share a read
     pair.push_back(warm_keys[2][0]);
